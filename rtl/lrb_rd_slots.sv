@@ -56,7 +56,8 @@ module lrb_rd_slots
     POISONED  = 3'd6
   } slot_state_t;
 
-  slot_state_t                      state [SLOTS];
+  // Packed, so that synthesis does not infer a memory and rename the slot registers.
+  slot_state_t [SLOTS-1:0]          state;
   logic [SLOTS-1:0][ATTEMPT_W-1:0]  attempt;
   logic [SEQ_W-1:0]                 head;
   logic [SLOTS-1:0]                 at_head;  // one-hot copy of the head slot
