@@ -19,8 +19,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRIDS
-# Kit macros carry their supplies as M4 bars; the core M5 straps run over
-# them and land on every bar.
+# Kit macros carry their supplies as M4 bars. With only the core's M5 straps
+# landing on them, static drop at the RAMs (signoff's power, about 6.9 mW on
+# each 64x64 register file) reached 0.56% against the partition's 0.4%, in
+# the narrow straps and their two-cut vias to M6. Over each macro the M5
+# straps are widened to 0.408 um at the core pitch, with more cuts to M4 and
+# M6, which brought it to 0.36%. Signals cross the RAM columns upright on
+# M5, so the straps keep the core pitch: at half of it, global routing
+# overflowed over the spine.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -29,7 +35,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] \
   -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid macros -layer M5 -width 0.408 -spacing 0.24 -pitch 2.16 -offset 0.1
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

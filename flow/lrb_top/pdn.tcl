@@ -43,9 +43,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend ram_masters [$master getName]
   }
 }
+# Wide M5 straps over each RAM, as in the partition, where the core straps
+# alone left the RAMs with the worst drop.
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells [lsort -unique $ram_masters] \
   -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid rams -layer M5 -width 0.408 -spacing 0.24 -pitch 2.16 -offset 0.1
 add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
@@ -53,7 +57,9 @@ check_power_grid -net VSS
 
 # BUMP SITES
 # One site on every M9 strap each 45 um up the die, for the IR analysis's
-# feed points; a rail's sites are then 45 um apart both ways.
+# feed points; a rail's sites are then 45 um apart both ways. A site is the
+# centre of a 16 um pad, so the last row is pulled in to keep the pad on the
+# die.
 set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
 set channel [open $::env(BUMPS) w]
 foreach net_name {VDD VSS} {
@@ -67,7 +73,8 @@ foreach net_name {VDD VSS} {
   }
   foreach x [lsort -real [dict keys $straps]] {
     for {set y 22.5} {$y < $die_height} {set y [expr {$y + 45.0}]} {
-      puts $channel [format "%s M9 %.3f %.3f" $net_name $x $y]
+      set site [expr {min($y, $die_height - 10.0)}]
+      puts $channel [format "%s M9 %.3f %.3f" $net_name $x $site]
     }
   }
 }
