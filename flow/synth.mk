@@ -7,11 +7,21 @@ SYNTH_THREADS ?= 2
 CELL_LIST ?= $(LRB_BUILD)/celllist/dont_use.txt
 CELL_LIBRARY ?= $(LRB_BUILD)/celllist/cells.txt
 
-.PHONY: celllist synth synth-lrb_channel synth-lrb_top synth-timing synth-audit check-cell-audit
+.PHONY: FORCE celllist synth synth-lrb_channel synth-lrb_top synth-timing synth-audit check-cell-audit
 
 celllist: $(CELL_LIST)
 
-$(CELL_LIST): scripts/dont_use.py
+# A step reruns when the content of its inputs changes, not their dates: each
+# keeps a digest of its inputs, rewritten only when it differs.
+define digest
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | awk '{print $$1}' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(LRB_BUILD)/celllist/dont_use.digest: scripts/dont_use.py FORCE
+	$(digest)
+$(CELL_LIST): $(LRB_BUILD)/celllist/dont_use.digest
 	mkdir -p $(dir $@)
 	$(PYTHON) scripts/dont_use.py --out $@ --cells $(CELL_LIBRARY) --threads $(SYNTH_THREADS) > $(LRB_BUILD)/celllist/dont_use.rpt
 	cat $(LRB_BUILD)/celllist/dont_use.rpt
@@ -49,12 +59,16 @@ synth: synth-lrb_channel synth-lrb_top
 synth-lrb_channel: $(CHANNEL_SYNTH)
 synth-lrb_top: $(TOP_SYNTH)
 
-$(CHANNEL_SYNTH): $(SYNTH_INPUTS) flow/lrb_channel/config.mk
+$(LRB_BUILD)/lrb_channel/synth.digest: $(SYNTH_INPUTS) flow/lrb_channel/config.mk FORCE
+	$(digest)
+$(CHANNEL_SYNTH): $(LRB_BUILD)/lrb_channel/synth.digest
 	$(call orfs_synth,lrb_channel,synth)
 
 # The top stops at the netlist: its database needs the partition's abstract, which
 # only the partition's layout gives.
-$(TOP_SYNTH): $(SYNTH_INPUTS) flow/lrb_top/config.mk flow/lrb_top/canonicalize.tcl
+$(LRB_BUILD)/lrb_top/synth.digest: $(SYNTH_INPUTS) flow/lrb_top/config.mk flow/lrb_top/canonicalize.tcl FORCE
+	$(digest)
+$(TOP_SYNTH): $(LRB_BUILD)/lrb_top/synth.digest
 	$(call orfs_synth,lrb_top,$@)
 
 # SYNTHESIS CHECKS
