@@ -47,16 +47,13 @@ puts -nonewline $channel $technology
 close $channel
 
 # The kit's RAMs have no layout, so their cells stay empty in the stream.
-# The partition's own stream brings its cell; without it the partition's
-# cell stays empty too, and the log says so.
+# The partition's own stream brings its cell.
 set gds_files [lmap vt $kit_vts { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
-if {[file exists $::env(CHANNEL_GDS)]} {
-  lappend gds_files $::env(CHANNEL_GDS)
-} else {
-  puts "WARNING: $::env(CHANNEL_GDS) is missing, so the partitions are empty in the stream"
-  set ::env(GDS_ALLOW_EMPTY) {fake.*|lrb_channel$}
+if {![file exists $::env(CHANNEL_GDS)]} {
+  error "partition stream $::env(CHANNEL_GDS) is missing"
 }
+lappend gds_files $::env(CHANNEL_GDS)
 exec klayout -zz \
   -rd design_name=lrb_top \
   -rd in_def=$final/final.def \

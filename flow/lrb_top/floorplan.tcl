@@ -67,8 +67,11 @@ foreach inst $partitions {
 # The error log and the retry queue stand in the strip either side of the
 # centre, pins towards the logic between them. The kit puts every RAM pin on
 # the left edge, so the left RAM is mirrored.
+# The RAMs stand nearly the strip's full height. With 13 um between them, the
+# clock gates of the log's event FIFOs landed there, and their nets found no
+# room on M4 to M7 among the RAMs' pin wiring (3 ns of slew at global route).
 set strip_bottom [expr {$band + $partition_height}]
-set gap 6.48
+set gap 19.44
 set log_ram [instances_of fakeram_256x64]
 set queue [instances_of fakeregfile_128x64]
 if {[llength $log_ram] != 1 || [llength $queue] != 1} {

@@ -23,7 +23,10 @@ if {$::env(STEP) eq "global"} {
   # GLOBAL ROUTE
   # Signals on M2 to M7 and the clock on M4 to M7. The partitions' abstracts
   # block M1 to M6 over their whole area, so only M7 crosses them.
-  set_global_routing_layer_adjustment M2-M7 0.25
+  set_global_routing_layer_adjustment M2-M3 0.25
+  # As in the partition, clock nets take M4 to M7 only, and with 0.25 held
+  # back there they were detoured round the RAMs.
+  set_global_routing_layer_adjustment M4-M7 0.10
   pin_access
   global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
   estimate_parasitics -global_routing
