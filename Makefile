@@ -6,6 +6,9 @@ export LRB_BUILD
 include flow/synth.mk
 include flow/place.mk
 include flow/route.mk
+include flow/route_top.mk
+include flow/scan_check.mk
+include flow/hier_check.mk
 
 LEVELS := lrb_channel lrb_top
 RTL_FILES := rtl/lrb_pkg.sv $(filter-out rtl/lrb_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard macros/*.sv)
@@ -20,6 +23,10 @@ help:
 	@echo "make place       floorplan, grid, pins, scan and placement of both levels"
 	@echo "make route-lrb_channel final-lrb_channel views-lrb_channel"
 	@echo "                 clock tree, routing, GDS and views of the partition"
+	@echo "make place-lrb_top final-lrb_top"
+	@echo "                 the top, placed against the routed partition's views"
+	@echo "make signoff     both levels from the netlists to GDS, the sign-off command at"
+	@echo "                 each level and the project's own checks; hours, outside CI"
 
 # PROTOCOL MODELS
 model:
@@ -58,3 +65,55 @@ early: $(CHANNEL_DIR)/place/place.odb $(TOP_SYNTH)
 ci: bench check-reset-x check-reset-x-bad check-cell-audit synth-audit place-lrb_channel early \
     check-floorplan-lrb_channel check-floorplan-bad
 	@echo "CI checks done"
+
+# ROUTED NETLIST AUDIT AND FLOORPLAN TARGETS
+# Cell list and SLVT share of each level's final netlist, and utilization,
+# keep-outs, pins and channels of each final layout.
+audit-routed: $(CHANNEL_DIR)/final/final.v $(TOP_DIR)/final/final.v
+	$(PYTHON) scripts/cell_audit.py --dont-use $(CELL_LIST) --cells $(CELL_LIBRARY) \
+	  lrb_channel=$(CHANNEL_DIR)/final/final.v lrb_top=$(TOP_DIR)/final/final.v
+
+check-floorplan-routed: $(CHANNEL_DIR)/final/final.odb $(TOP_DIR)/final/final.odb
+	status=0; for level in lrb_channel lrb_top; do \
+	  $(FLOORPLAN_CHECK) --level $$level --db $(LRB_BUILD)/$$level/final/final.odb \
+	    > $(LRB_BUILD)/$$level/final/check_floorplan.rpt 2>&1 || status=1; \
+	  grep -v "^PASS" $(LRB_BUILD)/$$level/final/check_floorplan.rpt; \
+	done; exit $$status
+
+# BUMP SOURCES
+# The top's IR feed points in its sign-off configuration must be the grid's
+# bump sites; the check must also reject a configuration with one moved.
+check-bump-sources: $(TOP_DIR)/pdn/pdn.odb
+	$(PYTHON) scripts/bump_sources.py $(TOP_DIR)/pdn/bumps.txt signoff/lrb_top.toml
+
+check-bump-sources-bad: $(TOP_DIR)/pdn/pdn.odb
+	sed '0,/"M9", /s/"M9", \([0-9.]*\), /"M9", 1\1, /' signoff/lrb_top.toml > $(TOP_DIR)/pdn/bad_sources.toml
+	! $(PYTHON) scripts/bump_sources.py $(TOP_DIR)/pdn/bumps.txt $(TOP_DIR)/pdn/bad_sources.toml
+
+# SIGN-OFF
+# Every step runs even when an earlier one fails, so that one pass lists every
+# miss; the target fails at the end if any did. The partition's whole run
+# comes first, since the top's run reads its verdict.
+SIGNOFF_STEPS := signoff-lrb_channel check-bump-sources check-bump-sources-bad signoff-lrb_top \
+  audit-routed check-floorplan-routed \
+  check-reset-x check-reset-x-bad check-scan-shift-lrb_channel check-scan-shift-lrb_top \
+  check-scan-shift-bad check-flat-timing check-flat-timing-bad check-clock-hierarchy \
+  check-clock-hierarchy-bad
+
+.PHONY: signoff signoff-lrb_channel signoff-lrb_top audit-routed check-floorplan-routed \
+  check-bump-sources check-bump-sources-bad
+
+signoff-lrb_channel: final-lrb_channel views-lrb_channel
+	signoff run signoff/lrb_channel.toml --out build/signoff/lrb_channel
+
+signoff-lrb_top: final-lrb_top
+	signoff run signoff/lrb_top.toml --out build/signoff/lrb_top
+
+signoff:
+	mkdir -p build/signoff
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
+	echo "MAKE SIGNOFF PASS"

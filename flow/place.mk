@@ -13,8 +13,9 @@ CHANNEL_SDC ?= $(CURDIR)/constraints/lrb_channel_func.sdc
 TOP_DIR := $(LRB_BUILD)/lrb_top
 TOP_NETLIST ?= $(TOP_DIR)/synth/1_2_yosys.v
 TOP_SDC ?= $(CURDIR)/constraints/lrb_top_func.sdc
-CHANNEL_ABSTRACT ?= $(CHANNEL_DIR)/place/lrb_channel.lef
-CHANNEL_LIB ?= $(CHANNEL_DIR)/place/lrb_channel_slow.lib
+# The top is placed against the routed partition's views.
+CHANNEL_ABSTRACT ?= $(CHANNEL_DIR)/abstract/lrb_channel.lef
+CHANNEL_LIB ?= $(CHANNEL_DIR)/abstract/lrb_channel_slow.lib
 
 export FLOW_HOME
 

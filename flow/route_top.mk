@@ -1,8 +1,4 @@
 # CLOCK TREE, ROUTING AND FINISHING OF THE TOP
-ifeq ($(origin digest),undefined)
-include $(dir $(lastword $(MAKEFILE_LIST)))place.mk
-endif
-
 TOP_ROUTE_THREADS ?= 4
 TOP_CHANNEL_VIEWS ?= $(CHANNEL_DIR)/abstract
 TOP_CHANNEL_GDS ?= $(CHANNEL_DIR)/final/final.gds
@@ -46,11 +42,11 @@ $(TOP_DIR)/route/route.odb: $(TOP_DIR)/route/route.digest
 	$(call top_route_stage,flow/lrb_top/route.tcl,$(@D)/route.log,STEP=detail SOURCE=$(TOP_DIR)/route/groute.odb SDC=$(TOP_SDC) DONT_USE=$(CELL_LIST))
 
 # FILL, FINAL DATABASE, GDS, NETLIST AND PARASITICS
-# The partition's stream is merged when it exists; the log says when not.
+# The partition's stream is merged into the top's.
 final-lrb_top: $(TOP_DIR)/final/final.odb
 
 $(TOP_DIR)/final/final.digest: $(TOP_DIR)/route/route.odb $(TOP_SDC) $(TOP_VIEW_LIBS) \
-  $(TOP_CHANNEL_VIEWS)/lrb_channel.lef $(wildcard $(TOP_CHANNEL_GDS)) \
+  $(TOP_CHANNEL_VIEWS)/lrb_channel.lef $(TOP_CHANNEL_GDS) \
   flow/lrb_top/finish.tcl $(TOP_STAGE_TCL) FORCE
 	$(digest)
 $(TOP_DIR)/final/final.odb: $(TOP_DIR)/final/final.digest

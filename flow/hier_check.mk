@@ -1,0 +1,93 @@
+# FLAT TIMING, INSERTION AND SKEW THROUGH THE HIERARCHY
+FLOW_HOME ?= /opt/orfs/flow
+LRB_BUILD ?= $(CURDIR)/build
+STA ?= sta
+HIER_THREADS ?= 2
+
+HIER_DIR ?= $(LRB_BUILD)/hier_check
+HIER_TOP_NETLIST ?= $(LRB_BUILD)/lrb_top/final/final.v
+HIER_TOP_SPEF ?= $(LRB_BUILD)/lrb_top/final/final.spef
+HIER_CHANNEL_NETLIST ?= $(LRB_BUILD)/lrb_channel/final/final.v
+HIER_CHANNEL_SPEF ?= $(LRB_BUILD)/lrb_channel/final/final.spef
+
+HIER_FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+HIER_CLOCK_RUNS := func_slow func_fast func_typical shift_slow shift_fast
+
+export FLOW_HOME
+
+.PHONY: check-flat-timing check-clock-hierarchy check-flat-timing-bad check-clock-hierarchy-bad hier-always
+
+# One sta session a mode and corner: script, mode, corner, SDC, report
+# prefix. The inputs are checked by the script, which fails on a missing one.
+# Each session runs HIER_THREADS threads, so make -j2 keeps to four.
+define hier_session
+	@mkdir -p $(dir $(5))
+	@echo "$(notdir $(1)) $(2) $(3) -> $(5).log"
+	@env FLOW_DIR=$(CURDIR)/flow MODE=$(2) CORNER=$(3) SDC=$(4) REPORT=$(5) \
+	  TOP_NETLIST=$(HIER_TOP_NETLIST) TOP_SPEF=$(HIER_TOP_SPEF) \
+	  CHANNEL_NETLIST=$(HIER_CHANNEL_NETLIST) CHANNEL_SPEF=$(HIER_CHANNEL_SPEF) \
+	  $(STA) -no_init -no_splash -threads $(HIER_THREADS) -exit $(1) > $(5).log 2>&1; \
+	  status=$$?; grep -v "^ \|^Warning\|^$$" $(5).log | grep "MISS\|FAIL\|PASS\|Error"; exit $$status
+endef
+
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
+
+# FLAT TIMING
+check-flat-timing: $(foreach run,$(HIER_FLAT_RUNS),$(HIER_DIR)/flat_$(run).verdict)
+	@grep -h "^FLAT .* setup_wns\|^FLAT .* boundary" $(^:.verdict=.log)
+	@echo "flat timing passes in $(HIER_FLAT_RUNS)"
+
+$(HIER_DIR)/flat_%.verdict: hier-always
+	$(call hier_session,scripts/flat_timing.tcl,$(call mode_of,$*),$(call corner_of,$*),$(CURDIR)/constraints/lrb_top_$(call mode_of,$*).sdc,$(HIER_DIR)/flat_$*)
+	@tail -1 $(HIER_DIR)/flat_$*.log | grep -qx "FLAT TIMING PASS"
+	@tail -1 $(HIER_DIR)/flat_$*.log > $@
+
+# CLOCK INSERTION, SKEW AND TREE SLEW
+check-clock-hierarchy: $(foreach run,$(HIER_CLOCK_RUNS),$(HIER_DIR)/clock_$(run).verdict)
+	@grep -h "^CLOCK .* sinks .* skew\|^CLOCK .* worst slew\|set_max_transition" $(^:.verdict=.log)
+	@echo "insertion and skew pass in $(HIER_CLOCK_RUNS)"
+
+$(HIER_DIR)/clock_%.verdict: hier-always
+	$(call hier_session,scripts/clock_hierarchy.tcl,$(call mode_of,$*),$(call corner_of,$*),$(CURDIR)/constraints/lrb_top_$(call mode_of,$*).sdc,$(HIER_DIR)/clock_$*)
+	@tail -1 $(HIER_DIR)/clock_$*.log | grep -qx "CLOCK HIERARCHY PASS"
+	@tail -1 $(HIER_DIR)/clock_$*.log > $@
+
+hier-always:
+
+# BAD INPUTS
+# Flat timing must fail without the top's parasitics, and on the functional
+# SDC with 100 ps more setup uncertainty, which no path of the design meets.
+check-flat-timing-bad:
+	@rm -f $(HIER_DIR)/bad/*
+	-$(MAKE) -f flow/hier_check.mk --no-print-directory $(HIER_DIR)/bad/missing.verdict \
+	  HIER_TOP_SPEF=$(HIER_DIR)/bad/no_such.spef
+	grep -q "FLAT func slow FAIL: missing input .*no_such.spef" $(HIER_DIR)/bad/flat_missing.log
+	test ! -e $(HIER_DIR)/bad/missing.verdict
+	-$(MAKE) -f flow/hier_check.mk --no-print-directory $(HIER_DIR)/bad/tight.verdict
+	grep -q "FLAT func slow MISS: setup WNS -" $(HIER_DIR)/bad/flat_tight.log
+	test ! -e $(HIER_DIR)/bad/tight.verdict
+	@echo "flat timing fails on a missing SPEF and on the tightened SDC, as it must"
+
+$(HIER_DIR)/bad/missing.verdict: hier-always
+	$(call hier_session,scripts/flat_timing.tcl,func,slow,$(CURDIR)/constraints/lrb_top_func.sdc,$(HIER_DIR)/bad/flat_missing)
+	@touch $@
+
+$(HIER_DIR)/bad/tight.verdict: hier-always
+	$(call hier_session,scripts/flat_timing.tcl,func,slow,$(CURDIR)/tests/cases/flat_timing_tight.sdc,$(HIER_DIR)/bad/flat_tight)
+	@touch $@
+
+# The clock check must fail on the functional SDC with 150 ps of source
+# latency in front of clk and a 20 ps clock-path max transition.
+check-clock-hierarchy-bad:
+	@rm -f $(HIER_DIR)/bad/clock*
+	-$(MAKE) -f flow/hier_check.mk --no-print-directory $(HIER_DIR)/bad/clock.verdict
+	grep -q "CLOCK func slow MISS: clk insertion .* over 600 ps" $(HIER_DIR)/bad/clock_late.log
+	grep -q "CLOCK func slow MISS: .* clk tree pins over the clock-path max transition of 20 ps" \
+	  $(HIER_DIR)/bad/clock_late.log
+	test ! -e $(HIER_DIR)/bad/clock.verdict
+	@echo "the clock check fails on late insertion and on clock-tree slew, as it must"
+
+$(HIER_DIR)/bad/clock.verdict: hier-always
+	$(call hier_session,scripts/clock_hierarchy.tcl,func,slow,$(CURDIR)/tests/cases/clock_hierarchy_late.sdc,$(HIER_DIR)/bad/clock_late)
+	@touch $@
