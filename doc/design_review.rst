@@ -200,9 +200,10 @@ against the requirements.
      - serious
      - The core abandons any access whose synchronized request fell while it
        ran, without an acknowledge, and only then takes a new request.
-     - Bench run test=reset_ring (ring reset in each cycle of a write and of
-       reads). A log read held off by event traffic and cut by a ring reset is
-       not in the committed bench, so this case is open.
+     - Bench run test=reset_ring: a log read held off by a flood of log writes
+       and cut by an 8-cycle ring reset, then a CONTROL read, a CONTROL write
+       or a collect in the first frame the ring allows, at three flood
+       timings. The run fails on a bridge that forgets the fallen request.
    * - F3
      - A core reset clears the read-result register while the ring side is
        capturing it, so the holding register can take a mix of old data and

@@ -1158,6 +1158,113 @@ module lrb_tb;
     rd_timeout = int'(value[31:16]);
   endtask
 
+  // EVENT FLOOD
+  // Out-of-window ACKs raise an event in every cycle on each flooded pseudo-channel, so the
+  // log RAM takes a write in every cycle until the log is full.
+  task automatic event_flood(input int channels, input int length);
+    for (int i = 0; i < length; i++) begin
+      @(negedge clk);
+      for (int n = 0; n < channels; n++) begin
+        inject_ack_nak[n] = 0;
+        inject_ack_seq[n] = 8'(writes_retired[n] + 16);
+        inject_ack_valid[n] = 1;
+      end
+    end
+  endtask
+
+  // Polls a read's result. Only the value asked for may be collected, never an error result.
+  task automatic collect_result(input string where, input logic [63:0] expected);
+    logic [63:0] value;
+    logic [1:0] status;
+    bit ok;
+    for (int poll = 0; poll < 12; poll++) begin
+      u_ring_master.collect(RING_HOP, status, value, ok);
+      if (ok && status[1]) begin
+        if (status != 2'b10 || value != expected) begin
+          fail($sformatf("%s: collect %b %h, expected %h", where, status, value, expected));
+        end
+        return;
+      end
+    end
+    fail($sformatf("%s: no result after 12 collects", where));
+  endtask
+
+  // LOG_ENTRY READ HELD OFF BY EVENT WRITES, CUT BY A RING RESET
+  // The flood starts lead clk cycles after the read's last byte has passed, so that the read
+  // finds the log RAM busy from its start. The first frame after the release reaches the block
+  // at the fourth ring_clk edge after it, while the core still waits for the RAM, and must be
+  // taken and get its own result, never the cut read's.
+  task automatic ring_reset_in_log_read(input int first_access, input int lead);
+    logic [63:0] written;
+    logic [63:0] value;
+    logic [1:0] status;
+    bit ok;
+    string where;
+    where = $sformatf("ring reset in a held-off log read, lead %0d, first access %0d", lead,
+                      first_access);
+    set_link(2);
+    clear_log();
+    repeat (16) @(posedge ring_clk);
+    u_ring_master.last_byte_cycle = -1;
+    written = {32'd0, 16'(900 + lead), 16'(450 + first_access)};
+    fork
+      begin
+        u_ring_master.read_request(RING_HOP, REG_LOG_ENTRY_BASE, status, ok);
+        if (!(ok && status == 2'b10)) begin
+          fail($sformatf("%s: LOG_ENTRY read answered %b", where, status));
+        end
+      end
+      begin
+        wait (u_ring_master.last_byte_cycle > 0 && ring_cycle >= u_ring_master.last_byte_cycle + 2);
+        wait_cycles(lead);
+        event_flood(2, 320);
+      end
+      begin
+        wait (u_ring_master.last_byte_cycle > 0 && ring_cycle >= u_ring_master.last_byte_cycle + 2);
+        ring_reset(RING_RESET_CYCLES);
+        case (first_access)
+          0: begin
+            u_ring_master.read_request(RING_HOP, REG_CONTROL, status, ok);
+            if (!(ok && status == 2'b10)) begin
+              fail($sformatf("%s: first read after the release answered %b (frame back %b)", where,
+                             status, ok));
+            end
+            collect_result(where, control_value);
+          end
+          1: begin
+            u_ring_master.write_register(RING_HOP, REG_CONTROL, written, status, ok);
+            if (!(ok && status == 2'b10)) begin
+              fail($sformatf("%s: first write after the release answered %b (frame back %b)", where,
+                             status, ok));
+            end
+            repeat (16) @(posedge ring_clk);
+            ring_read(REG_CONTROL, value);
+            if (value != written) begin
+              fail($sformatf("%s: CONTROL reads %h after the write of %h", where, value, written));
+            end
+            control_value = written;
+            wr_timeout = int'(written[15:0]);
+            rd_timeout = int'(written[31:16]);
+          end
+          default: begin
+            u_ring_master.collect(RING_HOP, status, value, ok);
+            if (!(ok && status == 2'b00)) begin
+              fail($sformatf("%s: first collect after the release found %b %h", where, status, value));
+            end
+            repeat (8) @(posedge ring_clk);
+            u_ring_master.read_request(RING_HOP, REG_CONTROL, status, ok);
+            if (!(ok && status == 2'b10)) begin
+              fail($sformatf("%s: read after the collect answered %b", where, status));
+            end
+            collect_result(where, control_value);
+          end
+        endcase
+      end
+    join
+    u_ring_master.last_byte_cycle = -1;
+    wait_cycles(64);
+  endtask
+
   // A ring write while the ring side sees the core in reset is refused.
   task automatic refused_write_in_reset();
     logic [1:0] status;
@@ -1242,6 +1349,15 @@ module lrb_tb;
         ring_reset_in_transfer(1, offset + $urandom_range(2, 0));
       end
     end
+
+    // F2: a held-off log read cut by a ring reset. The read waits for the RAM from its start
+    // at these leads, and the first access after the release meets it still waiting.
+    for (int lead = 1; lead < 8; lead += 3) begin
+      ring_reset_in_log_read(0, lead);
+      ring_reset_in_log_read(1, lead);
+    end
+    ring_reset_in_log_read(2, 4);
+    check_registers("ring reset in a held-off log read", 4, 0);
   endtask
 
   task automatic test_reset_both();
@@ -1357,6 +1473,37 @@ module lrb_tb;
     end
     wait_cycles(64);
     check_registers("after a clear", 256, 0);
+
+    // A clear that meets an event write keeps that event as entry 0, so the entries after it
+    // carry the stamps of consecutive cycles. One flooded pseudo-channel writes the log in
+    // every cycle and overflows no FIFO. Events raised before the clear may land on either side.
+    set_link(2);
+    u_ring_master.last_byte_cycle = -1;
+    fork
+      begin
+        u_ring_master.write_register(RING_HOP, REG_LOG_CLEAR, 64'd1, status, ok);
+        if (!(ok && status == 2'b10)) begin
+          fail($sformatf("LOG_CLEAR during an event flood answered %b", status));
+        end
+        foreach (events[i]) begin
+          events[i].optional = 1;
+        end
+      end
+      begin
+        wait (u_ring_master.last_byte_cycle > 0 && ring_cycle >= u_ring_master.last_byte_cycle);
+        event_flood(1, 160);
+      end
+    join
+    u_ring_master.last_byte_cycle = -1;
+    wait_cycles(64);
+    check_registers("clear during an event flood", 8, 0);
+    for (int i = 1; i < 8; i++) begin
+      if (log_readout[i][63:32] != log_readout[0][63:32] + 32'(i)) begin
+        fail($sformatf("clear during an event flood: entry %0d stamp %0d, entry 0 stamp %0d", i,
+                       log_readout[i][63:32], log_readout[0][63:32]));
+        break;
+      end
+    end
   endtask
 
   // PROTOCOL MODEL COUNTEREXAMPLES AND COVER CASES AS DIRECTED CASES
