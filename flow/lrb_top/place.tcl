@@ -29,9 +29,13 @@ report_worst_slack -max
 report_tns
 
 # REPAIR
+# The partitions' timing views put no slew limit on their pins, so a long
+# net into a partition is never repaired for slew: one scan input crossed
+# 245 um of the strip on one buffer and reached its pin at 830 ps. Nets are
+# split at 100 um instead.
 repair_ties
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 100
 repair_timing -setup -repair_tns 100
 estimate_parasitics -placement
 

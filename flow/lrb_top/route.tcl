@@ -33,7 +33,9 @@ if {$::env(STEP) eq "global"} {
   report_top_stage global
 
   # REPAIR ON GLOBAL ROUTES
-  repair_design
+  # As at placement, long nets are split, and slew keeps a margin against
+  # the routed wires, as in the partition.
+  repair_design -max_wire_length 100 -slew_margin 25
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
