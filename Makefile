@@ -9,6 +9,7 @@ include flow/route.mk
 include flow/route_top.mk
 include flow/scan_check.mk
 include flow/hier_check.mk
+include flow/handoff.mk
 
 LEVELS := lrb_channel lrb_top
 RTL_FILES := rtl/lrb_pkg.sv $(filter-out rtl/lrb_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard macros/*.sv)
@@ -26,7 +27,9 @@ help:
 	@echo "make place-lrb_top final-lrb_top"
 	@echo "                 the top, placed against the routed partition's views"
 	@echo "make signoff     both levels from the netlists to GDS, the sign-off command at"
-	@echo "                 each level and the project's own checks; hours, outside CI"
+	@echo "                 each level, the project's own checks and the hand-off set;"
+	@echo "                 hours, outside CI"
+	@echo "make handoff     the hand-off set in build/handoff from the finished levels"
 
 # PROTOCOL MODELS
 model:
@@ -98,7 +101,7 @@ SIGNOFF_STEPS := signoff-lrb_channel check-bump-sources check-bump-sources-bad s
   audit-routed check-floorplan-routed \
   check-reset-x check-reset-x-bad check-scan-shift-lrb_channel check-scan-shift-lrb_top \
   check-scan-shift-bad check-flat-timing check-flat-timing-bad check-clock-hierarchy \
-  check-clock-hierarchy-bad
+  check-clock-hierarchy-bad handoff check-handoff-bad check-port-latency-bad
 
 .PHONY: signoff signoff-lrb_channel signoff-lrb_top audit-routed check-floorplan-routed \
   check-bump-sources check-bump-sources-bad
@@ -106,7 +109,7 @@ SIGNOFF_STEPS := signoff-lrb_channel check-bump-sources check-bump-sources-bad s
 signoff-lrb_channel: final-lrb_channel views-lrb_channel
 	signoff run signoff/lrb_channel.toml --out build/signoff/lrb_channel
 
-signoff-lrb_top: final-lrb_top
+signoff-lrb_top: final-lrb_top views-lrb_top
 	signoff run signoff/lrb_top.toml --out build/signoff/lrb_top
 
 signoff:

@@ -100,3 +100,100 @@ The block does not order a read against an earlier write to the same address.
 The controller must hold a read of an address until every earlier write to it
 has been reported on ``ctl_pcN_wr_retired``, and a write until every earlier
 read of it has completed (specification, section Same-address ordering).
+
+Hand-off set
+------------
+
+``make handoff`` gathers what the owner of the chip level receives into
+``build/handoff``. It builds nothing. Every file is taken as the flow last
+wrote it, and the target fails before copying anything if an input is missing
+or empty, listing each one. It also fails when a file of the partition is
+newer than the top's final database, because the top is built on the
+partition's views and the two levels would then not match. ``make signoff``
+ends with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``build/handoff``
+     - taken from
+   * - ``lrb_channel/lrb_channel.odb``, ``.gds``, ``.v``, ``.spef``
+     - ``build/lrb_channel/final/final.*`` (``make final-lrb_channel``)
+   * - ``lrb_channel/lrb_channel.lef``,
+       ``lrb_channel_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - ``build/lrb_channel/abstract/`` (``make views-lrb_channel``)
+   * - ``lrb_channel/lrb_channel_func.sdc``, ``_shift.sdc``
+     - ``constraints/``
+   * - ``lrb_top/lrb_top.odb``, ``.gds``, ``.v``, ``.spef``
+     - ``build/lrb_top/final/final.*`` (``make final-lrb_top``)
+   * - ``lrb_top/lrb_top.lef``,
+       ``lrb_top_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - ``build/lrb_top/abstract/`` (``make views-lrb_top``)
+   * - ``lrb_top/lrb_top_func.sdc``, ``_shift.sdc``
+     - ``constraints/``
+   * - ``celllist/dont_use.py``, ``dont_use.txt``
+     - ``scripts/dont_use.py`` and the list it writes,
+       ``build/celllist/dont_use.txt`` (``make celllist``)
+   * - ``LEVEL/LEVEL_pins_EDGE.csv``
+     - written by ``scripts/pin_order.tcl`` from the copied database
+   * - ``LEVEL/LEVEL_clock_latency.csv``
+     - written by ``scripts/port_latency.tcl`` from the copied netlists
+       and SPEF
+   * - ``MANIFEST``
+     - every file of the set with its size in bytes and its SHA-256
+
+The top's GDS contains the partition's stream. One SPEF serves every corner,
+since the kit has a single set of extraction rules. Each timing view is
+written in a session with one corner loaded, from the constraints without
+``set_driving_cell``. The constraints source ``/opt/signoff/sdc.tcl``, which
+gives the port delays their reference to the mean clock arrival at the port
+registers, so the receiving flow needs that file or an equivalent procedure.
+Paths through the RAMs rest on the kit's typical-only views, so every timing
+figure taken from the set is an estimate.
+
+Pin order
+~~~~~~~~~
+
+Each level gets one table per die edge with the columns ``name``, ``edge``,
+``layer``, ``x_um``, ``y_um`` and ``direction``. A position is the centre of
+the pin shape in um from the lower-left corner of the die. Rows run from left
+to right on the top and bottom edges and from bottom to top on the left and
+right edges. The script fails on a signal pin that is not placed, has more
+than one shape, does not touch exactly one die edge, or stands on an edge
+that should carry none.
+
+Port clock latency
+~~~~~~~~~~~~~~~~~~
+
+For every port except the clock ports, the table gives the clock latency of
+the registers behind it at the slow and fast corners, in functional mode with
+propagated clocks, one sta session a corner. The top is read flat, with the
+partition's netlist and SPEF at each of its four copies, by the same loading
+steps as the flat timing check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``port``, ``direction``
+     - the port
+   * - ``clock``, ``corner``
+     - ``clk`` or ``ring_clk``, and ``slow`` or ``fast``
+   * - ``register_pin``
+     - clock pin of the register clocked last
+   * - ``latency_ps``
+     - rising clock arrival at that pin, from the clock port
+   * - ``registers``, ``earliest_ps``
+     - number of registers behind the port and the earliest arrival among
+       them
+   * - ``note``
+     - a port with no clocked register, or one that also connects to
+       another port without a register between
+
+The registers of an input are the flip-flops, clock gates and RAMs whose data
+pins it reaches. Those of an output are the ones whose clock pins start a path
+to it. Constant arcs are traced too, so ``scan_en``, held low in this mode,
+finds the scan flip-flops of both clocks and has one row for each. A latency
+is the mean of the early and late arrival, so that the 5% derates cancel. A
+port without a clocked register fails the target.

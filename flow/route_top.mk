@@ -52,3 +52,24 @@ $(TOP_DIR)/final/final.digest: $(TOP_DIR)/route/route.odb $(TOP_SDC) $(TOP_VIEW_
 $(TOP_DIR)/final/final.odb: $(TOP_DIR)/final/final.digest
 	$(call top_route_stage,flow/lrb_top/finish.tcl,$(@D)/final.log,SOURCE=$(TOP_DIR)/route/route.odb SDC=$(TOP_SDC) CHANNEL_ABSTRACT=$(TOP_CHANNEL_VIEWS)/lrb_channel.lef CHANNEL_GDS=$(TOP_CHANNEL_GDS))
 $(TOP_DIR)/final/final.gds $(TOP_DIR)/final/final.v $(TOP_DIR)/final/final.spef: $(TOP_DIR)/final/final.odb ;
+
+# VIEWS FOR THE CHIP
+# The block is placed 64 times on the chip, which needs its own abstract and
+# timing views.
+TOP_VIEWS := $(TOP_DIR)/abstract
+
+.PHONY: views-lrb_top
+views-lrb_top: $(TOP_VIEWS)/lrb_top.lef $(foreach corner,slow fast typical,$(TOP_VIEWS)/lrb_top_$(corner).lib)
+
+$(TOP_VIEWS)/lef.digest: $(TOP_DIR)/final/final.odb flow/lrb_top/views.tcl FORCE
+	$(digest)
+$(TOP_VIEWS)/lrb_top.lef: $(TOP_VIEWS)/lef.digest
+	$(call top_route_stage,flow/lrb_top/views.tcl,$(@D)/lef.log,SOURCE=$(TOP_DIR)/final/final.odb VIEW=lef)
+
+# Each corner in a session of its own
+$(TOP_VIEWS)/timing.digest: $(TOP_DIR)/final/final.odb $(TOP_DIR)/final/final.spef $(TOP_SDC) \
+  $(foreach corner,slow fast typical,$(TOP_CHANNEL_VIEWS)/lrb_channel_$(corner).lib) \
+  flow/lrb_top/views.tcl $(COMMON_TCL) FORCE
+	$(digest)
+$(TOP_VIEWS)/lrb_top_%.lib: $(TOP_VIEWS)/timing.digest
+	$(call top_route_stage,flow/lrb_top/views.tcl,$(@D)/lib_$*.log,SOURCE=$(TOP_DIR)/final/final.odb VIEW=$* SPEF=$(TOP_DIR)/final/final.spef SDC=$(TOP_SDC))
