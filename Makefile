@@ -17,7 +17,7 @@ RTL_FILES := rtl/lrb_pkg.sv $(filter-out rtl/lrb_pkg.sv,$(wildcard rtl/*.sv)) $(
 .PHONY: help ci model bench early check-reset-x check-reset-x-bad
 
 help:
-	@echo "make ci          what CI runs: lock, design, bench and mutants at both levels, the"
+	@echo "make ci          what CI runs: lock, design, bench, mutants and coverage, the"
 	@echo "                 partition through placement, early sign-off at both levels, own checks"
 	@echo "make model       protocol models (rumur), outside CI"
 	@echo "make synth       synthesis of both levels"
@@ -37,7 +37,7 @@ model:
 
 # FUNCTION
 bench:
-	signoff run signoff/lrb_top.toml --only lock,design,bench,mutants --out build/signoff/lrb_top.function
+	signoff run signoff/lrb_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/lrb_top.function
 	signoff run signoff/lrb_channel.toml --only lock,design,bench --out build/signoff/lrb_channel.function
 
 # FOUR-STATE RESET SIMULATION

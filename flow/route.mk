@@ -6,7 +6,7 @@ endif
 ROUTE_THREADS ?= 8
 CHANNEL_SHIFT_SDC ?= $(CURDIR)/constraints/lrb_channel_shift.sdc
 
-.PHONY: cts-lrb_channel groute-lrb_channel route-lrb_channel final-lrb_channel views-lrb_channel
+.PHONY: cts-lrb_channel groute-lrb_channel route-lrb_channel eco-lrb_channel final-lrb_channel views-lrb_channel
 
 # One OpenROAD session as in placement, with more threads. A failed stage
 # leaves no result behind, so the next make runs it again.
@@ -46,14 +46,25 @@ $(CHANNEL_DIR)/route/route.digest: $(CHANNEL_DIR)/route/groute.odb flow/lrb_chan
 $(CHANNEL_DIR)/route/route.odb: $(CHANNEL_DIR)/route/route.digest
 	$(call route_stage,flow/lrb_channel/route.tcl,$(@D)/route.log,STEP=detail SOURCE=$(CHANNEL_DIR)/route/groute.odb SDC=$(CHANNEL_SDC) DONT_USE=$(CELL_LIST))
 
+# ECO ON THE ROUTED DATABASE
+# The last setup and hold misses on extracted wires are repaired in place,
+# and only the touched nets are routed again.
+eco-lrb_channel: $(CHANNEL_DIR)/route/eco.odb
+
+$(CHANNEL_DIR)/route/eco.digest: $(CHANNEL_DIR)/route/route.odb $(CHANNEL_SDC) $(CELL_LIST) \
+  flow/lrb_channel/eco.tcl $(CHANNEL_STAGE_TCL) FORCE
+	$(digest)
+$(CHANNEL_DIR)/route/eco.odb: $(CHANNEL_DIR)/route/eco.digest
+	$(call route_stage,flow/lrb_channel/eco.tcl,$(@D)/eco.log,SOURCE=$(CHANNEL_DIR)/route/route.odb SPEF=$(CHANNEL_DIR)/route/route.spef SDC=$(CHANNEL_SDC) DONT_USE=$(CELL_LIST))
+
 # FILL, FINAL DATABASE, GDS, NETLIST AND PARASITICS
 final-lrb_channel: $(CHANNEL_FINAL)/final.odb
 
-$(CHANNEL_FINAL)/final.digest: $(CHANNEL_DIR)/route/route.odb $(CHANNEL_SDC) \
+$(CHANNEL_FINAL)/final.digest: $(CHANNEL_DIR)/route/eco.odb $(CHANNEL_SDC) \
   flow/lrb_channel/finish.tcl $(CHANNEL_STAGE_TCL) FORCE
 	$(digest)
 $(CHANNEL_FINAL)/final.odb: $(CHANNEL_FINAL)/final.digest
-	$(call route_stage,flow/lrb_channel/finish.tcl,$(@D)/final.log,SOURCE=$(CHANNEL_DIR)/route/route.odb SDC=$(CHANNEL_SDC))
+	$(call route_stage,flow/lrb_channel/finish.tcl,$(@D)/final.log,SOURCE=$(CHANNEL_DIR)/route/eco.odb SDC=$(CHANNEL_SDC))
 $(CHANNEL_FINAL)/final.gds $(CHANNEL_FINAL)/final.v $(CHANNEL_FINAL)/final.spef: $(CHANNEL_FINAL)/final.odb ;
 
 # VIEWS FOR THE TOP
@@ -72,3 +83,7 @@ $(CHANNEL_VIEWS)/timing.digest: $(CHANNEL_FINAL)/final.odb $(CHANNEL_FINAL)/fina
 	$(digest)
 $(CHANNEL_VIEWS)/lrb_channel_%.lib: $(CHANNEL_VIEWS)/timing.digest
 	$(call route_stage,flow/lrb_channel/views.tcl,$(@D)/lib_$*.log,SOURCE=$(CHANNEL_FINAL)/final.odb VIEW=$* SPEF=$(CHANNEL_FINAL)/final.spef SDC=$(CHANNEL_SDC))
+
+# PICTURE OF THE FINAL LAYOUT
+$(LRB_BUILD)/lrb_channel_final.png: $(CHANNEL_FINAL)/final.odb flow/common/picture.tcl flow/common/picture.py
+	$(call route_stage,flow/common/picture.tcl,$(CHANNEL_FINAL)/picture.log,SOURCE=$< IMAGE=$@)

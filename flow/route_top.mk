@@ -73,3 +73,7 @@ $(TOP_VIEWS)/timing.digest: $(TOP_DIR)/final/final.odb $(TOP_DIR)/final/final.sp
 	$(digest)
 $(TOP_VIEWS)/lrb_top_%.lib: $(TOP_VIEWS)/timing.digest
 	$(call top_route_stage,flow/lrb_top/views.tcl,$(@D)/lib_$*.log,SOURCE=$(TOP_DIR)/final/final.odb VIEW=$* SPEF=$(TOP_DIR)/final/final.spef SDC=$(TOP_SDC))
+
+# PICTURE OF THE FINAL LAYOUT
+$(LRB_BUILD)/lrb_top_final.png: $(TOP_DIR)/final/final.odb flow/common/picture.tcl flow/common/picture.py
+	$(call top_route_stage,flow/common/picture.tcl,$(TOP_DIR)/final/picture.log,SOURCE=$< IMAGE=$@)
