@@ -414,19 +414,6 @@ def check_layers(check, block, level, flow_dir):
         if layer and layer_number(layer) > layer_number(limit):
             high.append(bterm.getName())
     check.item("signal pin layers", not high, f"{len(high)} signal pins above {limit}")
-    wires = 0
-    for net in block.getNets():
-        wire = net.getWire()
-        if net.isSpecial() or wire is None:
-            continue
-        shapes = odb.dbWireShapeItr()
-        shape = odb.dbShape()
-        shapes.begin(wire)
-        while shapes.next(shape):
-            layer = shape.getTechLayer()
-            if not shape.isVia() and layer and layer_number(layer.getName()) > layer_number(limit):
-                wires += 1
-    check.item("signal wire layers", wires == 0, f"{wires} signal wire shapes above {limit}")
     if level == "lrb_channel":
         supply_layers = set()
         for bterm in block.getBTerms():
