@@ -809,7 +809,9 @@ module lrb_tb;
   task automatic test_ack_nak();
     set_link(12);
     set_traffic(0, 0, 100, 64);
-    set_timeouts(200, 150);
+
+    // The read timeout is odd so that a timer which skips or repeats a count misses it.
+    set_timeouts(200, 151);
     fork
       // Corrupted and lost codewords in a stream: each NAK names the oldest entry (d = 0).
       begin
@@ -821,6 +823,9 @@ module lrb_tb;
         write_percent[0] = 100;
         writes_left[0] = 300;
         wait_pc_idle(0, 6000);
+        check_read_timer[0] = 1;
+        single_reads(0, make_plan(FATE_LOST, FATE_CLEAN, FATE_CLEAN, FATE_CLEAN), 2);
+        check_read_timer[0] = 0;
         $display("ack_nak: pc0 done at cycle %0d", cycle);
       end
 
