@@ -25,10 +25,10 @@ Every view is built from a checkout with ``make``. None is committed.
      - ``build/lrb_top/place/place.odb``
    * - routed database, GDS, DEF, netlist, SPEF
      - ``build/lrb_channel/final/`` (``make final-lrb_channel``)
-     - not built yet
+     - ``build/lrb_top/final/`` (``make final-lrb_top``)
    * - LEF abstract and Liberty, one file per corner
      - ``build/lrb_channel/abstract/`` (``make views-lrb_channel``)
-     - not built yet
+     - ``build/lrb_top/abstract/`` (``make views-lrb_top``)
    * - constraints
      - ``constraints/lrb_channel_func.sdc``, ``_shift.sdc``
      - ``constraints/lrb_top_func.sdc``, ``_shift.sdc``
@@ -63,12 +63,14 @@ Clock
 
 One ``clk`` root feeds the four partitions and the top. The budget is 600 ps of
 insertion to every sink and 100 ps of skew through the hierarchy: 250 ps for
-the top's trunk, 300 ps inside a partition and 50 ps spare. In the first routed
-partition the insertion from the ``clk`` pin is 232 to 292 ps to the flops and
-252 to 283 ps to the RAMs at the slow corner, with 60 ps of skew; this is the
-latency that the partition's Liberty view carries on every port register.
-The top's tree, which balances its own flops and RAMs to that latency, is not
-built yet.
+the top's trunk, 300 ps inside a partition and 50 ps spare. In the fifth
+partition route the insertion from the ``clk`` pin is 245 to 347 ps to the
+flops and 246 to 296 ps to the RAMs at the slow corner; the late end is one
+cluster in the PHY band of pseudo-channel 1, which is still open. The top's
+H-tree reaches the four partition pins at 192 to 208 ps and balances its own
+flops and RAMs to the latency of the partition's view. Through the hierarchy
+the insertion is 363 to 485 ps at SS and the skew 121.9 ps, against 600 and
+100 (runs/top_route_2.rst).
 
 ``ring_clk`` (10 ns) is asynchronous to ``clk``. Every crossing goes through a
 two-flop synchronizer or is held stable by a four-phase handshake
@@ -80,9 +82,11 @@ Power
 The partition's supply pins are its M6 straps. The top adds M7 straps over each
 partition that cross those pins, joins them to an M8 and M9 mesh, and expects
 the supply at bump sites on M9 at a pitch of 45 um or less per rail; the sites
-are listed in ``build/lrb_top/pdn/bumps.txt``. The IR-drop budget of 2% per
-rail is split 0.4% to the partition and 1.6% to the top. Neither share has
-been measured at sign-off yet.
+are listed in ``build/lrb_top/pdn/bumps.txt`` and, as pad-sized feed areas,
+in the top's sign-off configuration. The IR-drop budget of 2% per rail is
+split 0.4% to the partition and 1.6% to the top. At sign-off the partition
+reads 0.389% and the top 4.02% (runs/top_route_2.rst), so the top's grid
+over the partitions is still to be widened.
 
 Reset and link restart
 ----------------------

@@ -123,6 +123,51 @@ not the sign-off command's.
      - 49,205 (3,058 hold cells, SLVT 2.1%)
      - 153.36 um square; skew 105 ps, 119 slew misses
 
+   * - third route (grid B)
+     - lrb_channel
+     - e1bb989 scripts, RTL of 97e3ab9
+     - global route, stopped
+     - +16.3 at the tree
+     - 0
+     - +9.0 at the tree
+     - not cleared after 33 extra iterations
+     - n/a
+     - 48,471
+     - 51%
+   * - fourth route (grid H)
+     - lrb_channel
+     - e1bb989 scripts, RTL of 97e3ab9
+     - global route, stopped for an RTL change
+     - -23.1 before repair
+     - -75.5
+     - +0.3
+     - 0 (7 extra iterations)
+     - n/a
+     - 47,280
+     - 51%
+   * - fifth route and ECO
+     - lrb_channel
+     - 51696fa RTL, 91388b4 scripts
+     - ECO, fill, GDS, views, whole sign-off
+     - +3.9 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 0
+     - 48,010 (2,943 hold cells, SLVT 2.1%)
+     - 52.4%; IR 0.389%; skew 98 ps
+   * - second top route
+     - lrb_top
+     - 591258e scripts, placed against the second route's partition views
+     - detailed route; finished with the fifth route's views and stream; whole sign-off
+     - +5.8 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 6,270 M4.W.3 (sign-off)
+     - 21,475 plus four partitions (SLVT 1.9%)
+     - 654.48 x 207.36 um; IR 4.02%
+
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of
 bea9502 were committed, so they are not reproducible from a commit. The rows
@@ -137,4 +182,7 @@ Records:
 * `Top placement <top_placement.rst>`_
 * `Second route of the partition <partition_route_2.rst>`_
 * `First clock tree of the top <top_tree_1.rst>`_
+* `Static IR drop of the partition <partition_ir_1.rst>`_
+* `Third to fifth routes of the partition <partition_route_3.rst>`_
+* `Second route of the top <top_route_2.rst>`_
 * Worst paths at placement: ``lrb_channel_place_paths.txt``, ``lrb_top_place_paths.txt``

@@ -9,90 +9,129 @@ returns completions in request order. It is built in SystemVerilog for ASAP7
 at 1.06 GHz (943 ps) as four hardened `lrb_channel` partitions under
 `lrb_top`.
 
-![placed partition](runs/lrb_channel_place.png)
+![routed partition](runs/lrb_channel_route.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: full RTL,
-testbench, constraints, and both levels placed; the partition has also been
-routed to GDS twice. The figures are from commit 18f87f3 and the runs named
-in the table. Figures below name the run that made them (see
-[runs/index.rst](runs/index.rst)); RAM paths rest on the kit's typical-only
-abstract views and are estimates.
+![routed top](runs/lrb_top_route.png)
+
+The design is **not signed off**. Both levels have been taken to GDS and run
+whole through `signoff`; the misses stand in `signoff/pending` and below. The
+RTL is frozen at commit 51696fa: every later RTL change names its reason (a
+report, a review row or a failing test). Figures name the run that made them
+(see [runs/index.rst](runs/index.rst)); paths through the RAMs rest on the
+kit's typical-only abstract views and are estimates.
+
+Partition figures are from the fifth route with its ECO (RTL of 51696fa,
+scripts of 91388b4), top figures from the second top route (scripts of
+591258e; see its record for how it was finished), both judged by whole
+`signoff run`s of this README's commit's configuration, except where a row
+names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| write throughput per block | 2.17 Tb/s | 2.1718 Tb/s | bench run test=workload, commit 2ae7bf7 |
-| read throughput per block | 2.17 Tb/s | 2.1718 Tb/s | bench run test=workload, commit 2ae7bf7 |
-| read latency, error-free | 7 cycles | 5 cycles | bench run test=latency, commit 2ae7bf7 |
-| bench, both levels | every run passes | 11 of 11 runs pass | `signoff run --only bench`, commit 2ae7bf7 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants`, bench of the README's commit |
-| clock period at SS, partition placed | 943 ps | +18.0 ps WNS | placement, commit 32fabcc |
-| clock period at SS, top placed | 943 ps | +50.9 ps WNS | placement, commit 18f87f3 |
-| clock period at SS, partition routed | 943 ps | +7.9 ps WNS (flow's extraction) | second route (runs/partition_route_2.rst) |
-| hold at FF, partition routed | met | +2.2 ps | second route |
-| insertion, partition share | 300 ps | 242 to 347 ps (open) | second route |
-| skew, partition | 100 ps | 105 ps (open) | second route |
-| max slew, partition routed | 320 ps | 119 misses (open) | second route |
-| partition instances | about 26,000 | 49,205 routed (open) | second route |
-| partition utilization | 54% | 51% placed | placement, commit 32fabcc |
-| channels between partitions | 12 um | 10.8 um | top placement |
-| SLVT share | 35% | 2.1% (partition routed) | second route |
-| off-list cells | 0 | 0 at synthesis, both levels | `make synth-audit` in `make ci` |
-| IR drop, partition | 0.4% | 0.56% (open) | whole `signoff run` of the second route |
-| IR drop, top | 1.6% | not measured | open |
-| sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, 6 fail (signoff/pending) | whole `signoff run` of the second route |
-| sign-off, top | SIGNOFF PASS | not run whole | open |
+| write throughput per block | 2.17 Tb/s | 2.1718 Tb/s | bench run test=workload, both whole runs |
+| read throughput per block | 2.17 Tb/s | 2.1718 Tb/s | bench run test=workload |
+| read latency, error-free | 7 cycles | 5 cycles | bench run test=latency |
+| bench, both levels | every run passes | 11 of 11 runs at each level | whole runs; fe8667b bench by `--only bench` |
+| coverage | 90% lines and branches | 100% / 100% (partition), 99.5% / 99.5% (top) | whole runs |
+| mutants | 85% and 70% | 90% / 95% (partition), 93.3% / 95% (top) | whole runs |
+| setup at SS, 943 ps | met | +3.9 ps (partition), +5.8 ps (top, partitions by their views) | whole runs |
+| hold at FF | met | +5.9 ps (partition), +6.8 ps (top) | whole runs |
+| flat timing, both levels, func and shift at SS and FF | met | setup +4.0 ps, hold +0.7 ps | `check-flat-timing`, second top route |
+| insertion through the hierarchy | 600 ps | 362.6 to 484.5 ps at SS | `check-clock-hierarchy` |
+| skew through the hierarchy | 100 ps | 121.9 ps at SS, 114.3 ps at FF (open) | `check-clock-hierarchy` |
+| port skew, partition | 47 ps | 81.4 ps on 22 registers (open) | partition whole run |
+| clock-pin slew at TT | 60 ps | 191 ps on 1 pin (partition), 141 ps on 41 pins (top) (open) | whole runs |
+| IR drop | 0.4% partition, 1.6% top | 0.389% partition, 4.02% top (open) | whole runs |
+| DRC | no new rule | 0 (partition), 6,270 M4.W.3 markers (top, open) | whole runs |
+| LVS | clean | clean (partition), 68 shorts and 6,108 opens (top, open) | whole runs |
+| scan shift, every chain | passes | 8 of 8 (partition), 35 of 35 (top) | `check-scan-shift-*` |
+| off-list cells | 0 | 0 at both levels, routed | `audit-routed` |
+| SLVT share | 35% | 2.1% (partition), 1.9% (top) | `audit-routed` |
+| partition utilization | 54% | 52.4% routed | partition whole run, `check-floorplan-routed` |
+| channels between partitions | 12 um | 10.8 um | `check-floorplan-routed` |
+| partition instances | about 26,000 | 48,010 routed (open) | partition whole run |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 23 pass; clocks fails (signoff/pending) | partition whole run |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 pass; ir, drc, lvs, macros, clocks, levels fail, crossings failed and passes since | top whole run |
 
 ## Closed and open
 
 Closed: the specification and interface ([doc/spec.rst](doc/spec.rst),
 [doc/interface.rst](doc/interface.rst)), the review table
-([doc/design_review.rst](doc/design_review.rst)), the protocol models
-([doc/protocol_model.rst](doc/protocol_model.rst), `make model`), the full RTL
-of both levels, the cell list and its audit, constraints by level and mode,
-synthesis, and floorplan, grid, scan and placement of both levels at 943 ps.
+([doc/design_review.rst](doc/design_review.rst)), the protocol models ([doc/protocol_model.rst](doc/protocol_model.rst),
+`make model`), the RTL (frozen at 51696fa), the bench, the cell list and its
+audit, constraints by level and mode, and both levels from synthesis to GDS
+with their views and the hand-off set
+([doc/integration.rst](doc/integration.rst)). At the partition, rtl, IR drop,
+slew, slack, DRC, LVS, equivalence, crossings, coverage and mutants pass
+sign-off.
 
-Open:
+Open, each with its figure in `signoff/pending` and the records in `runs/`:
 
-- Mutant survivors: `state[s] == FREE` with bit 2 stuck in the read slots,
-  which changes nothing at the ports (a read is allocated only at a free tail
-  slot), and bit 31 of a CORRECTED counter, which only saturation reaches.
-- Coverage is not measured yet.
-- The committed bench does not cut a log read, held off by event traffic, with
-  a ring reset (review row F2); the case was checked only by a unit bench of
-  the top level that is not part of the repository.
+- The partition's clock tree: one branch net runs 77 um down the spine's
+  flank to the PHY band of pseudo-channel 1, so 22 port registers sit 81 ps
+  after the mean (limit 47) and one clock pin sees 191 ps of slew. The same
+  cluster sets the skew through the hierarchy (121.9 ps against 100). Runs 3
+  and 4 of the same scripts had 44 to 56 ps at the tree and global route;
+  that band needs a branch of its own.
+- The top's IR drop, 4.02% against its 1.6% share, at the partitions'
+  centres: the M7 straps and the mesh above them are too thin for four
+  105 mW partitions.
+- The top's DRC (M4.W.3 at the foot of the middle channel, not yet traced),
+  LVS (68 shorts, 6,108 opens) and macros (abstract differences). The top was
+  routed against the second partition route's abstract and finished against
+  the fifth's; a top built by `make final-lrb_top` against the current
+  abstract was started and stopped in detailed routing for lack of time, so
+  which of these remain on a consistent build is not known.
+- The top's clock-pin slew on the retry lane's output flops in the middle
+  channel (141 ps at TT on 41 pins), and its `levels` item, which follows the
+  partition's verdict.
+- `make signoff` has not been run from a clean checkout end to end: its
+  steps were run one by one in this session, and the top's step as described
+  above.
+- Mutant survivors. Partition draw: the reset values of `accept_tag` bit 2
+  and of `log_seq` bit 5, which never reach a port (each register loads at
+  the same edge as its valid); and `answered & response_poison` stuck at 0 in
+  the read slots, which releases a poisoned head one edge later and is
+  visible at the ports, but a check for it did not catch the mutant and is
+  not in the bench. Top draw: `state == FREE` bit 2 and `state == DECODE`
+  stuck at 1 in the read slots, with no port-visible difference, and bit 31
+  of a CORRECTED counter, which only saturation after about 2^29 cycles
+  reaches and the bench cannot preset.
 - The retry queue never holds more than two requests, because push and pop
   are both one a cycle (review row E), so its full-queue hold is never
   exercised from the ports.
-- The partition misses the plan's estimate of about 26,000 instances (39,258
-  at synthesis, 45,301 routed), which made the partition 153.36 um square and
-  the top 654.48 x 207.36 um instead of about 600 x 200 um.
-- The routed partition meets setup and hold in the flow's own timing, but its
-  clock misses the 300 ps insertion share and the 100 ps skew limit after
-  routing, and 119 write-path nets miss the slew limit. The top is placed
-  only.
-- A whole `signoff run` of the routed partition (second route) passes
-  slack, DRC, LVS, equivalence, crossings, structure, coverage, mutants,
-  power and the rest, and fails IR drop (0.56%), port skew (81.5 ps), slew
-  (118 pins), the RTL comparison (unmatched merged registers) and the record;
-  gatesim failed in that run on a bench check made before reset had acted and
-  passes 22 of 22 since the fix. The items stand in `signoff/pending`. The
-  flow's global-route fix for the skew and slew has not been routed in
-  detail yet. No whole run of the top has been made.
-- The project's own checks for scan shift through every chain, flat timing
-  through the hierarchy and insertion and skew through the hierarchy are not
-  written yet.
+- The partition is about 48,000 instances against the plan's estimate of
+  26,000, which made it 153.36 um square and the top 654.48 x 207.36 um.
+- The top's own abstract and timing views are written by `make views-lrb_top`;
+  those of the second top route were written by hand as the record says.
 
 ## Using it
 
 The tools are those of the machine: `signoff` (the project's sign-off
 command; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its ASAP7
-platform, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3;
-`make model` also needs Debian's `rumur`.
+platform, Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and
+Python 3; `make model` also needs Debian's `rumur`.
 
     make ci             the test command: what CI runs
     make model          protocol models, outside CI
     make synth place    synthesis and placement of both levels
-    make route-lrb_channel final-lrb_channel views-lrb_channel
-                        clock tree, routing, GDS and views of the partition
+    make route-lrb_channel eco-lrb_channel final-lrb_channel views-lrb_channel
+                        clock tree, routing, ECO, GDS and views of the partition
+    make final-lrb_top views-lrb_top
+                        the top, placed against the routed partition's views
+    make signoff        both levels from the netlists to GDS, the sign-off command
+                        at each level, the project's own checks and the hand-off
+                        set; hours, outside CI
+    make handoff        the hand-off set in build/handoff
+
+The project's own checks, each with a target that shows it failing on a bad
+input: the cell-list audit and SLVT share of the routed netlists
+(`audit-routed`), the floorplan targets on the final layouts
+(`check-floorplan-routed`), the four-state reset simulation
+(`check-reset-x`), scan shift through every chain
+(`check-scan-shift-lrb_channel`, `-lrb_top`), flat timing of both levels in
+both modes at SS and FF (`check-flat-timing`), insertion and skew through the
+hierarchy at each corner (`check-clock-hierarchy`), and the top's bump sites
+in its sign-off configuration (`check-bump-sources`).
 
 `build/` holds every generated file and is never committed.
