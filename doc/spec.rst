@@ -304,6 +304,17 @@ the data and tag enter the completion queue, whose first entry is the
 completion register behind ``ctl_pcP_cpl``. A poisoned head is released in its
 place with ``poison`` set, zero data and its tag, and is logged.
 
+The head's releasable flag is registered from the slots' next states, so a head
+can be released at the edge after the one that makes it ready or poisoned. A
+poison decision on ``rty_pcP_rsp`` after edge r enters the response register at
+r + 1 and makes the slot poisoned at r + 2. With the slot at the head, the
+queue empty and ``ctl_pcP_cpl_ready`` high, the release read follows at r + 3
+and the completion register loads at r + 4. For an isolated read whose fourth
+return is uncorrectable, counted as in section `Read latency`_, the slot fails
+at edge 3, its request is transferred at edge 9 and the decision is answered
+after edge 13, so the poisoned completion enters the completion register at
+edge 17.
+
 The queue has three entries. A release read is launched only while the queued
 completions and those in flight from the RAMs number fewer than three. With
 ``ctl_pcP_cpl_ready`` high a completion leaves every cycle, and in steady state

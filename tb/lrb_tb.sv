@@ -10,6 +10,7 @@ module lrb_tb;
   localparam int RING_HOP = 1;                      // the block is the second node on the ring
   localparam int RESET_CYCLES = 128;
   localparam int RING_RESET_CYCLES = 8;
+  localparam int POISON_LATENCY = 17;               // fourth failed return to the completion register
 
   // CLOCKS, RESETS, SCAN
   logic clk;
@@ -764,7 +765,43 @@ module lrb_tb;
     if (worst_read_latency > 7) begin
       fail($sformatf("read latency %0d edges above 7", worst_read_latency));
     end
+    for (int n = 0; n < PCS; n++) begin
+      poisoned_head(n);
+    end
     check_registers("latency", 8);
+  endtask
+
+  // POISONED HEAD ALONE
+  // Four uncorrectable returns of the only read of one pseudo-channel, with the retry
+  // sequencer otherwise idle, an empty completion queue and ctl_cpl_ready high.
+  task automatic poisoned_head(input int n);
+    longint failed_edge;
+    longint completion_edge;
+    int returns;
+    forced_plans[n].push_back(make_plan(FATE_DOUBLE, FATE_DOUBLE, FATE_DOUBLE, FATE_DOUBLE));
+    read_percent[n] = 100;
+    reads_left[n] = 1;
+    returns = 0;
+    failed_edge = -1;
+    completion_edge = -1;
+    for (int i = 0; i < 2000 && completion_edge < 0; i++) begin
+      @(posedge clk);
+      if (rx_valid[n] === 1'b1) begin
+        returns++;
+        if (returns == POISON_ATTEMPTS) begin
+          failed_edge = cycle;
+        end
+      end
+      if (cpl_valid[n] === 1'b1) begin
+        completion_edge = cycle - 1;
+      end
+    end
+    $display("poisoned head: pc%0d fourth return received at edge %0d, completion register loaded at edge %0d",
+             n, failed_edge, completion_edge);
+    check(failed_edge >= 0 && completion_edge - failed_edge == POISON_LATENCY && cpl_poison[n] === 1'b1,
+          $sformatf("pc%0d poisoned completion at edge %0d, %0d edges after the fourth failed return at edge %0d, expected %0d",
+                    n, completion_edge, completion_edge - failed_edge, failed_edge, POISON_LATENCY));
+    wait_pc_idle(n, 2000);
   endtask
 
   // DIRECTED LINK HELPERS
