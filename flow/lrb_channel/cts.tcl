@@ -140,6 +140,21 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage tree
 
+# LONG CLOCK WIRES
+# The tree builder can leave a branch buffer far from its loads: in the fifth
+# route one branch net ran 77 um down the spine's flank to the PHY band of
+# pseudo-channel 1, reached its leaf buffers at 195 ps of slew, and clocked
+# 22 port registers 81 ps after the mean. No clock wire may run longer than
+# 60 um unbuffered; at the placement estimate this took the latest flop from
+# 334 to 326 ps and the worst sink slew from 103 to 56 ps, while a limit of
+# 50 um added buffers on sound branches (latest flop 362 ps) and one of 75 um
+# left that branch as it was (runs/partition_route_4.rst).
+repair_clock_nets -max_wire_length 60
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage long_wires
+
 # PORT BUDGETS AFTER THE TREE
 # The SDC measures the mean register arrival once the tree is built, and the
 # port delays follow it.
