@@ -98,6 +98,7 @@ check-bump-sources-bad: $(TOP_DIR)/pdn/pdn.odb
 # miss; the target fails at the end if any did. The partition's whole run
 # comes first, since the top's run reads its verdict.
 SIGNOFF_STEPS := signoff-lrb_channel check-bump-sources check-bump-sources-bad signoff-lrb_top \
+  check-ir-spread check-ir-spread-bad \
   audit-routed check-floorplan-routed \
   check-reset-x check-reset-x-bad check-scan-shift-lrb_channel check-scan-shift-lrb_top \
   check-scan-shift-bad check-flat-timing check-flat-timing-bad check-clock-hierarchy \

@@ -91,3 +91,46 @@ check-clock-hierarchy-bad:
 $(HIER_DIR)/bad/clock.verdict: hier-always
 	$(call hier_session,scripts/clock_hierarchy.tcl,func,slow,$(CURDIR)/tests/cases/clock_hierarchy_late.sdc,$(HIER_DIR)/bad/clock_late)
 	@touch $@
+
+# TOP IR DROP WITH SPREAD PARTITION POWER
+# Reads both sign-off runs' power reports, so it follows them. The partition's
+# power is laid over 8 x 8 tiles by its own instance map.
+IR_SPREAD_DIR ?= $(LRB_BUILD)/ir_spread
+IR_SPREAD_SIGNOFF ?= $(CURDIR)/build/signoff
+IR_SPREAD_BUMPS ?= $(LRB_BUILD)/lrb_top/pdn/bumps.txt
+IR_SPREAD_LIMIT_PCT ?= 1.6
+
+.PHONY: check-ir-spread check-ir-spread-bad
+
+IR_SPREAD_ENV = DB=$(LRB_BUILD)/lrb_top/final/final.odb TILES=$(1)/tiles.txt BUMPS=$(2) \
+  POWER=$(IR_SPREAD_SIGNOFF)/lrb_top/power/instances.tsv RC_FILE=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+  SUPPLY=0.7 LIMIT_PCT=$(IR_SPREAD_LIMIT_PCT) REPORT_DIR=$(1)
+
+# The solve step's verdict is its last line, read by the targets below.
+define ir_spread_run
+	@mkdir -p $(1)
+	$(PYTHON) scripts/ir_tiles.py --def $(LRB_BUILD)/lrb_channel/final/final.def \
+	  --power $(IR_SPREAD_SIGNOFF)/lrb_channel/power/instances.tsv \
+	  --report $(IR_SPREAD_SIGNOFF)/lrb_channel/report.json \
+	  --limits signoff/lrb_channel.limits.toml --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	  --out $(1)/tiles.txt
+	env PHASE=tiles $(IR_SPREAD_ENV) $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/ir_spread.tcl \
+	  > $(1)/tiles.log 2>&1 || { tail -5 $(1)/tiles.log; exit 1; }
+	-env PHASE=solve $(IR_SPREAD_ENV) $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/ir_spread.tcl \
+	  > $(1)/solve.log 2>&1
+	@grep "IR SPREAD" $(1)/solve.log
+endef
+
+check-ir-spread:
+	$(call ir_spread_run,$(IR_SPREAD_DIR),$(IR_SPREAD_BUMPS))
+	@rm -f $(IR_SPREAD_DIR)/tiled.odb
+	tail -1 $(IR_SPREAD_DIR)/solve.log | grep -q "^IR SPREAD PASS"
+
+# With one bump site a rail the drop must be over the limit.
+check-ir-spread-bad:
+	@mkdir -p $(IR_SPREAD_DIR)/bad
+	awk '!seen[$$1]++' $(IR_SPREAD_BUMPS) > $(IR_SPREAD_DIR)/bad/bumps.txt
+	$(call ir_spread_run,$(IR_SPREAD_DIR)/bad,$(IR_SPREAD_DIR)/bad/bumps.txt)
+	@rm -f $(IR_SPREAD_DIR)/bad/tiled.odb
+	grep -q "^IR SPREAD FAIL: .* against" $(IR_SPREAD_DIR)/bad/solve.log
+	@echo "the spread IR check fails with one bump site a rail, as it must"

@@ -12,14 +12,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # whole die cross the partitions' M6 supply pins, since M6 and M8 both run
 # horizontally. The strip, band and channels reach M7 through M5 and M6 straps
 # laid like the partition's own.
+#
+# M8 and M9 carry no signals, so they are wide: M8 at its 2 um maximum, 1 um
+# apart, and M9 8 um wide under each bump. With 1.6 um on both, the drop with
+# each partition's power spread over its area was 2.1% against the top's 1.6%
+# (runs/top_ir_1.rst).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.02
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.50
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 20.9 -pitch 45.0 -offset 10.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing 14.5 -pitch 45.0 -offset 6.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
