@@ -55,10 +55,15 @@ puts "partition clock pins [llength $partition_clock_pins], RAM clock pins [llen
 # The retry lane's output flops stand at the foot of the middle channel, by
 # their pins. Left on the clock net, they pull the register tree's root and
 # upper levels into the channel, where global routing found 157 ps on one of
-# its nets. They get a branch of their own down the channel instead.
+# its nets. They get a branch of their own down the channel instead. Flops
+# in the channel's upper half stay on the register tree, whose leaves in the
+# strip are nearer: in the second top route one at 141 um hung on the foot's
+# leaf buffer, 120 um away, and read 141 ps of clock slew at TT.
 set partition_top 0
+set partition_bottom 1e12
 foreach iterm $partition_clock_pins {
   set partition_top [expr {max($partition_top, [[[$iterm getInst] getBBox] yMax])}]
+  set partition_bottom [expr {min($partition_bottom, [[[$iterm getInst] getBBox] yMin])}]
 }
 set channel_clock_pins {}
 foreach inst [$block getInsts] {
@@ -66,7 +71,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  if {$y < $partition_top - [ord::microns_to_dbu 10.0]} {
+  if {$y < ($partition_top + $partition_bottom) / 2} {
     set iterm [$inst findITerm CLK]
     if {[$iterm getNet] ne "NULL"} {
       lappend channel_clock_pins $iterm
@@ -271,7 +276,7 @@ while {$step < 30} {
 }
 
 # Channel branch: a head buffer at the channel's mouth, repeaters about every
-# 50 um down the channel and a leaf beside the flops, then delay buffers
+# 50 um down the channel and leaves beside the flops, then delay buffers
 # behind the head until the flops' window is centred on the registers'.
 if {[llength $channel_clock_pins] > 0} {
   set xs [lmap iterm $channel_clock_pins {lindex [$iterm getAvgXY] 1}]
@@ -285,12 +290,29 @@ if {[llength $channel_clock_pins] > 0} {
     set y [expr {$mouth_y - ($mouth_y - $foot_y) * $index / ($repeaters + 1.0)}]
     set net [add_clock_buffer BUFx12f_ASAP7_75t_SL channel_clock_$index $net $channel_x $y]
   }
-  set net [add_clock_buffer BUFx12f_ASAP7_75t_SL channel_clock_leaf $net $channel_x $foot_y]
+  set foot_net [add_clock_buffer BUFx12f_ASAP7_75t_SL channel_clock_foot $net $channel_x $foot_y]
+
+  # Leaves of at most 12 flops, taken in order across the channel, so that
+  # no leaf net carries the whole cluster.
+  set ordered [lsort -real -index 1 [lmap iterm $channel_clock_pins {
+    list $iterm [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2]
+  }]]
+  set groups [expr {([llength $ordered] + 11) / 12}]
   set channel_names {}
-  foreach iterm $channel_clock_pins {
-    $iterm connect $net
-    dict set channel_names [[$iterm getInst] getName] 1
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ordered [expr {$group * [llength $ordered] / $groups}] \
+      [expr {($group + 1) * [llength $ordered] / $groups - 1}]]
+    set leaf_x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set leaf_y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    set net [add_clock_buffer BUFx8_ASAP7_75t_SL channel_clock_leaf_$group $foot_net \
+      [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y]]
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm connect $net
+      dict set channel_names [[$iterm getInst] getName] 1
+    }
   }
+  puts "channel leaves $groups"
   set channel_pins {}
   set strip_pins {}
   foreach pin $register_pins {
