@@ -766,26 +766,49 @@ module lrb_tb;
       fail($sformatf("read latency %0d edges above 7", worst_read_latency));
     end
     for (int n = 0; n < PCS; n++) begin
-      poisoned_head(n);
+      poisoned_heads(n, n < PC_PER_CHANNEL ? SLOTS : 1);
     end
     check_registers("latency", 8);
   endtask
 
   // POISONED HEAD ALONE
   // Four uncorrectable returns of the only read of one pseudo-channel, with the retry
-  // sequencer otherwise idle, an empty completion queue and ctl_cpl_ready high.
-  task automatic poisoned_head(input int n);
+  // sequencer otherwise idle, an empty completion queue and ctl_cpl_ready high. Each slot
+  // has its own releasable term, so pseudo-channels 0 and 1 (u_channel0, where the partition
+  // is tested) take the case once in every slot and the others take it once.
+  task automatic poisoned_heads(input int n, input int count);
+    logic [SLOTS-1:0] slots_seen;
+    int slot;
+    slots_seen = '0;
+    for (int i = 0; i < count; i++) begin
+      poisoned_head(n, count == 1, slot);
+      if (slot >= 0) begin
+        slots_seen[slot] = 1'b1;
+      end
+    end
+    if (count >= SLOTS) begin
+      $display("poisoned head: pc%0d released alone in %0d of %0d slots", n, $countones(slots_seen),
+               SLOTS);
+      check(&slots_seen, $sformatf("pc%0d poisoned head not taken in every slot: %h", n, slots_seen));
+    end
+  endtask
+
+  task automatic poisoned_head(input int n, input bit report, output int slot);
     longint failed_edge;
     longint completion_edge;
     int returns;
     forced_plans[n].push_back(make_plan(FATE_DOUBLE, FATE_DOUBLE, FATE_DOUBLE, FATE_DOUBLE));
     read_percent[n] = 100;
     reads_left[n] = 1;
+    slot = -1;
     returns = 0;
     failed_edge = -1;
     completion_edge = -1;
     for (int i = 0; i < 2000 && completion_edge < 0; i++) begin
       @(posedge clk);
+      if (rdreq_valid[n] === 1'b1 && slot < 0) begin
+        slot = int'(rdreq_seq[n][SLOT_W-1:0]);
+      end
       if (rx_valid[n] === 1'b1) begin
         returns++;
         if (returns == POISON_ATTEMPTS) begin
@@ -796,11 +819,14 @@ module lrb_tb;
         completion_edge = cycle - 1;
       end
     end
-    $display("poisoned head: pc%0d fourth return received at edge %0d, completion register loaded at edge %0d",
-             n, failed_edge, completion_edge);
-    check(failed_edge >= 0 && completion_edge - failed_edge == POISON_LATENCY && cpl_poison[n] === 1'b1,
-          $sformatf("pc%0d poisoned completion at edge %0d, %0d edges after the fourth failed return at edge %0d, expected %0d",
-                    n, completion_edge, completion_edge - failed_edge, failed_edge, POISON_LATENCY));
+    if (report) begin
+      $display("poisoned head: pc%0d fourth return received at edge %0d, completion register loaded at edge %0d",
+               n, failed_edge, completion_edge);
+    end
+    check(slot >= 0 && failed_edge >= 0 && completion_edge - failed_edge == POISON_LATENCY
+              && cpl_poison[n] === 1'b1,
+          $sformatf("pc%0d slot %0d poisoned completion at edge %0d, %0d edges after the fourth failed return at edge %0d, expected %0d",
+                    n, slot, completion_edge, completion_edge - failed_edge, failed_edge, POISON_LATENCY));
     wait_pc_idle(n, 2000);
   endtask
 
