@@ -26,11 +26,114 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# SLEW AT THE FAST CORNER
+# One net of 96 loads in the write path read 325 ps at FF against the
+# Liberty's 320 ps after the sixth route's ECO. The repair runs on the
+# extracted wires, since under incremental global routing it stopped on a
+# net whose route it could not rebuild (RSZ-0074).
+repair_design
+
+global_route -start_incremental
+
+# CLOCK SINKS AWAY FROM THEIR LEAVES
+# The tree can leave a flop on a branch net among leaf buffers, or a flop
+# that placement moved far from its leaf buffer. In the sixth route one such
+# flop read 66 ps of clock slew at TT, and another sat 48 ps after the mean
+# clock arrival, over the port registers' limit. Each flop more than 20 um
+# from its driver, or on a net that also drives clock buffers, moves to the
+# nearest leaf net of the same gated or free tree.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc tree_of {inst} {
+  while {1} {
+    set driver [clock_driver [[$inst findITerm A] getNet]]
+    if {$driver eq ""} {
+      return root
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set inst $driver
+  }
+}
+
+proc is_register {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[string match *DF* [$master getName]] && [$iterm isInputSignal]}]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf* [$inst getName]]} {
+    continue
+  }
+  dict lappend leaves [tree_of $inst] $inst
+}
+
+set moved_nets {}
+set limit [ord::microns_to_dbu 20.0]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [clock_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set branch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set branch 1
+    }
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![is_register $iterm]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {!$branch && $distance <= $limit} {
+      continue
+    }
+    set tree [expr {[string match clkbuf* [$driver getName]] ? [tree_of $driver] : "root"}]
+    if {![dict exists $leaves $tree]} {
+      continue
+    }
+    set nearest ""
+    set best $distance
+    foreach leaf [dict get $leaves $tree] {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set gap [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$gap < $best && [[$leaf findITerm Y] getNet] ne $net} {
+        set best $gap
+        set nearest $leaf
+      }
+    }
+    if {$nearest eq ""} {
+      continue
+    }
+    set target [[$nearest findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $target
+    dict set moved_nets [$net getName] $net
+    dict set moved_nets [$target getName] $target
+    puts [format "clock sink %s: %s -> %s, %.1f -> %.1f um" [[$iterm getInst] getName] \
+      [$net getName] [$target getName] [ord::dbu_to_microns $distance] [ord::dbu_to_microns $best]]
+  }
+}
+
 # SETUP AND HOLD REPAIR
 # Extracted wires left the worst paths a few tens of ps short of the global
 # route's estimate. Only the cells on those paths change; hold keeps its
 # margin.
-global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 5
 
@@ -68,6 +171,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $moved_nets {
+  dict set touched $name $net
 }
 puts "ECO nets rerouted: [dict size $touched]"
 dict for {name net} $touched {
