@@ -84,9 +84,14 @@ partition that cross those pins, joins them to an M8 and M9 mesh, and expects
 the supply at bump sites on M9 at a pitch of 45 um or less per rail; the sites
 are listed in ``build/lrb_top/pdn/bumps.txt`` and, as pad-sized feed areas,
 in the top's sign-off configuration. The IR-drop budget of 2% per rail is
-split 0.4% to the partition and 1.6% to the top. At sign-off the partition
-reads 0.389% and the top 4.02% (runs/top_route_2.rst), so the top's grid
-over the partitions is still to be widened.
+split 0.4% to the partition and 1.6% to the top.
+
+The sign-off analysis at the top takes each partition as one block and puts
+its power on one point of each M6 supply strap, on the partition's centre
+line, which reads about twice the drop of the same power spread over the
+partition. ``make check-ir-spread`` solves the top's grid with each
+partition's power laid over 8 x 8 tiles by its own instance power map, and
+holds that to the 1.6% share (runs/top_ir_1.rst).
 
 Reset and link restart
 ----------------------

@@ -978,9 +978,13 @@ VSS).
 layer     use                               width (um)  pitch (um)
 ========  ================================  ==========  ==========
 M7        straps onto the partition pins    0.544       4.32
-M8        mesh, VDD and VSS 5.4 um apart    1.6         10.8
-M9        mesh and pins, 22.5 um apart      1.6         45 per net
+M8        mesh, VDD and VSS 3.0 um apart    2.0         6.0
+M9        mesh and pins, 22.5 um apart      8.0         45 per net
 ========  ================================  ==========  ==========
+
+M8 and M9 carry no signals, so they are wide: M8 at its 2 um maximum and M9
+8 um under each bump. Both at 1.6 um left 2.0% of drop with each partition's
+power spread over its area, against the top's 1.6%.
 
 The limit of 2% static IR drop per rail is shared between the levels, since
 their drops add: 0.4% in the partition and 1.6% at the top. The plan's estimate

@@ -99,3 +99,71 @@ clock tree on:
      - 263 to 348
      - 74.2
      - 47,811
+   * - detailed route
+     - -26.0
+     - -4.2
+     - 239 to 325
+     - 73.6
+     - 47,811
+   * - ECO (repairs on extracted wires)
+     - +6.5
+     - +3.0
+     -
+     - 73.6
+     - 47,825
+
+Whole sign-off of the ECO'd layout (``signoff run --record``): 25 checks
+pass, among them setup +6.5 ps, hold +4.7 ps at FF, IR drop 0.387%, DRC,
+LVS, equivalence, crossings, coverage and mutants (90%, control 100%). The
+tree's failures shrank to one register and one pin, and a new one appeared:
+
+::
+
+    fail port_skew/func/SS/clk: 0.048378 ns (at most 0.04715), u_pc0.u_wr_path/input_data[14]$_SDFF_PN0_/CLK at 0.3021, mean 0.2537; 1 of 2636 port registers over
+    fail slew/func/TT: 65.998 ps (at most 60), u_pc1.u_rd_path/phy_rdreq_addr[18]$_SDFF_PN0_/CLK; 1 of 6782 pins over
+    fail slew/func/FF: 20 pins over; worst u_pc1.u_wr_path/_7673_/A 0.3249 ns (at most 0.32)
+
+The first register sat 38 um from its leaf buffer, whose other loads were
+together near it; placement had moved it after the tree. The second was still
+hung on a branch net, now that of the long-wire repeater, 57 um from it. The
+FF slew misses are the loads of one 96-load net in the write path.
+
+Second ECO
+----------
+
+``flow/lrb_channel/eco.tcl`` now moves every flop that stands more than
+20 um from its driver, or on a net that also drives clock buffers, to the
+nearest leaf net of its own gated or free tree, and runs ``repair_design`` on
+the extracted wires before the timing repairs (under incremental global
+routing it stopped with RSZ-0074). It moved three flops (38, 21 and 57 um to
+8, 8 and 4 um from their new leaf buffers) and repaired the one slew net. The
+flow read the same setup and hold as before (+6.5 and +3.0 ps), and the worst
+sink slew fell from 73.6 to 32.2 ps. The abstract is unchanged, so the top's
+floorplan did not move; its Liberty views differ by a few ps.
+
+Whole sign-off of the second ECO (``signoff run --record``): 26 checks pass,
+the clock items among them (port skew and clock-pin slew within their
+limits), and one fails:
+
+::
+
+    fail slew/func/FF: 20 pins over; worst u_pc1.u_wr_path/_7673_/A 0.3249 ns (at most 0.32)
+
+``repair_design`` had found one slew miss on the flow's own extraction, not
+this net (a BUFx10 driving 96 NOR and AOI inputs, ``u_pc1.u_wr_path/net4751``),
+which the flow reads under the limit.
+
+Third ECO, not kept
+-------------------
+
+With ``repair_design -slew_margin 10`` the ECO found four slew misses and
+fixed the FF slew, but sign-off then found an open net:
+
+::
+
+    fail opens: 1 of 50332 nets open: net10039 (wire10048/Y on M1 at 115.409 10.566 um does not reach u_pc1.u_wr_path/phy_tx_code[153]$_SDFF_PN0_/D)
+
+The repair runs before incremental global routing starts, so the nets it
+creates are not marked for rerouting and get no guides. Those nets must be
+touched again once incremental routing has started. The second ECO stays the
+partition's final layout, and the FF slew miss stays open.
