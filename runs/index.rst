@@ -167,6 +167,50 @@ not the sign-off command's.
      - 6,270 M4.W.3 (sign-off)
      - 21,475 plus four partitions (SLVT 1.9%)
      - 654.48 x 207.36 um; IR 4.02%
+   * - sixth partition route
+     - lrb_channel
+     - 51696fa RTL, 91880fe scripts
+     - ECO, fill, GDS, views, whole sign-off
+     - +6.5 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0
+     - 47,826 (2,780 hold cells, SLVT 2.2%)
+     - 52.3%; port skew 48.4 ps, clock slew 66 ps (over)
+   * - sixth route, second ECO
+     - lrb_channel
+     - cdcb445 scripts
+     - ECO, fill, GDS, views, whole sign-off
+     - +6.5 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 47,825 (SLVT 2.2%)
+     - 52.3%; IR 0.387%; port skew 42.0 ps; FF slew 324.9 ps on one net
+   * - sixth route, third ECO (not kept)
+     - lrb_channel
+     - slew margin 10 on cdcb445
+     - ECO, fill, GDS, part of a sign-off run
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 47,829
+     - one open net (LVS)
+   * - third top route
+     - lrb_top
+     - fb19766 and d7e1353 scripts, sixth partition route's views
+     - detailed route, fill, GDS with the second ECO's stream, views, whole sign-off
+     - +14.7 (sign-off)
+     - 0
+     - -19.8 (sign-off, 67 endpoints)
+     - 0
+     - 6,312 M4.W.3, 29 M9.W.5 (sign-off)
+     - 22,248 plus four partitions (SLVT 1.7%)
+     - 654.48 x 207.36 um; IR 2.20% by sign-off, 1.13% spread
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of
@@ -185,4 +229,7 @@ Records:
 * `Static IR drop of the partition <partition_ir_1.rst>`_
 * `Third to fifth routes of the partition <partition_route_3.rst>`_
 * `Second route of the top <top_route_2.rst>`_
+* `Static IR drop of the top <top_ir_1.rst>`_
+* `Sixth route of the partition <partition_route_4.rst>`_
+* `Third route of the top <top_route_3.rst>`_
 * Worst paths at placement: ``lrb_channel_place_paths.txt``, ``lrb_top_place_paths.txt``

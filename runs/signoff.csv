@@ -3,32 +3,32 @@ lrb_channel,bench_cycles,8129
 lrb_channel,bench_read_latency_cycles,5
 lrb_channel,bench_read_tbps,2.1718
 lrb_channel,bench_write_tbps,2.1718
-lrb_channel,cell_area_um2,6247.63
+lrb_channel,cell_area_um2,6229.25
 lrb_channel,core_area_um2,22861.4
 lrb_channel,die_area_um2,23519.3
 lrb_channel,excepted_endpoints,0
 lrb_channel,exceptions,2
-lrb_channel,hold_slack_ns,0.005899
+lrb_channel,hold_slack_ns,0.005124
 lrb_channel,period_ns,0.943
-lrb_channel,power_mw,104.921
-lrb_channel,setup_slack_ns,0.0039
+lrb_channel,power_mw,104.77
+lrb_channel,setup_slack_ns,0.006517
 lrb_channel,synth_cells,40936
 lrb_channel,timed_endpoints,32516
-lrb_channel,wire_length_um,464761
+lrb_channel,wire_length_um,456421
 lrb_top,bench_cycles,8129
 lrb_top,bench_read_latency_cycles,5
 lrb_top,bench_read_tbps,2.1718
 lrb_top,bench_write_tbps,2.1718
-lrb_top,cell_area_um2,2733.78
+lrb_top,cell_area_um2,2811.39
 lrb_top,core_area_um2,133856
 lrb_top,die_area_um2,135713
 lrb_top,excepted_endpoints,484
 lrb_top,exceptions,16
-lrb_top,hold_slack_ns,0.006847
+lrb_top,hold_slack_ns,-0.019828
 lrb_top,max_delays_ns,10.943
 lrb_top,period_ns,0.943
-lrb_top,power_mw,440.018
-lrb_top,setup_slack_ns,0.00583
+lrb_top,power_mw,439.567
+lrb_top,setup_slack_ns,0.014712
 lrb_top,synth_cells,9429
 lrb_top,timed_endpoints,29508
-lrb_top,wire_length_um,439244
+lrb_top,wire_length_um,445587

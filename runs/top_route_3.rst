@@ -56,3 +56,32 @@ pins) and lost it in global routing: the left arm's first repeater drives
 spread of about 94 ps this puts the skew through the hierarchy over 100 ps.
 The trunk's nets need a fixed route on the upper layers before the signal
 nets, which is the next change to the top's flow.
+
+Finish and sign-off
+-------------------
+
+The partition's second ECO came after this top was routed. Its abstract is
+the same file, so the top's floorplan, placement and routing stand; the
+finish stage (fill, database, stream with the partition's new stream,
+netlist, parasitics) and the views were run again by make with the route
+stage held (``make -o .../route/route.odb final-lrb_top views-lrb_top``).
+A clean rebuild would also redo the top's tree against the partition's new
+Liberty views, which differ by a few ps.
+
+Whole sign-off (``signoff run --record``): 22 checks pass, among them setup
++14.7 ps, bench, coverage (99.5%), mutants (93.3%, control 95%), rtl,
+equivalence, gate simulation, crossings, electrical and routing. LVS and
+macros pass (their pending rows from the second top route were stale).
+Open:
+
+::
+
+    fail hold/func/FF: -0.019828 ns (at least 0), ctl_pc2_wr_data[244] to u_channel1/ctl_pc0_wr_data[244]; 67 of 9700 endpoints miss
+    fail drop/VDD: 2.1939 % (at most 1.6), 15.4 mV at u_channel2 (409.32, 82.884)
+    fail rule/M4.W.3: 6312 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+    fail rule/M9.W.5: 29 of 'Max. width of M9 : 2000nm'
+    fail slew/func/TT: 105.3 ps (at most 60), u_ring_reset_sync.stage1$_SDFF_PN0_/CLK; 15 of 2189 pins over
+
+The kit's deck limits M9 to 2 um, which the technology LEF does not say, so
+grid B's 8 um straps must become several 2 um straps under each bump. The
+spread IR check reads 1.10% (VDD) and 1.13% (VSS) on this layout.
