@@ -22,11 +22,11 @@ paths through the RAMs rest on the kit's typical-only abstract views and are
 estimates.
 
 Partition figures are from the sixth route with its second ECO (scripts of
-cdcb445), top figures from the third top route (placed and routed against the
-sixth route's views after its first ECO, whose abstract the second left
-unchanged, and finished with the second ECO's stream), both judged by whole
-`signoff run`s of this README's commit's configuration, except where a row
-names another run.
+cdcb445), top figures from the third top route (scripts of d7e1353, placed
+and routed against the sixth route's views after its first ECO, whose
+abstract the second left unchanged, and finished with the second ECO's
+stream), both judged by whole `signoff run`s of this README's commit's
+configuration, except where a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
