@@ -61,7 +61,7 @@ $(CHANNEL_DIR)/route/eco.odb: $(CHANNEL_DIR)/route/eco.digest
 final-lrb_channel: $(CHANNEL_FINAL)/final.odb
 
 $(CHANNEL_FINAL)/final.digest: $(CHANNEL_DIR)/route/eco.odb $(CHANNEL_SDC) \
-  flow/lrb_channel/finish.tcl $(CHANNEL_STAGE_TCL) FORCE
+  flow/lrb_channel/finish.tcl flow/common/via_pads.tcl $(CHANNEL_STAGE_TCL) FORCE
 	$(digest)
 $(CHANNEL_FINAL)/final.odb: $(CHANNEL_FINAL)/final.digest
 	$(call route_stage,flow/lrb_channel/finish.tcl,$(@D)/final.log,SOURCE=$(CHANNEL_DIR)/route/eco.odb SDC=$(CHANNEL_SDC))

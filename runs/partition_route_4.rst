@@ -163,7 +163,38 @@ fixed the FF slew, but sign-off then found an open net:
 
     fail opens: 1 of 50332 nets open: net10039 (wire10048/Y on M1 at 115.409 10.566 um does not reach u_pc1.u_wr_path/phy_tx_code[153]$_SDFF_PN0_/D)
 
-The repair runs before incremental global routing starts, so the nets it
-creates are not marked for rerouting and get no guides. Those nets must be
-touched again once incremental routing has started. The second ECO stays the
-partition's final layout, and the FF slew miss stays open.
+The first reading was that the repair's nets are not marked for the router;
+the fourth ECO showed that marking them is not enough (below).
+
+Fourth and fifth ECO
+--------------------
+
+Same routed database (sixth route), ``repair_design -slew_margin 10``, 8
+threads. The fourth ECO connected every pin of each touched net again after
+``global_route -start_incremental``, and compared the pins of every net
+before and after the repairs. ``net10039`` (``wire10048/Y`` to
+``u_pc1.u_wr_path/phy_tx_code[153]/D``, both made by the slew repair) still
+had no guide and stayed open (``ODB-0232 Net net10039 is not routed``). In a
+scratch session on that database, connecting its pins again under an
+incremental route gave no guide either, while a full ``global_route`` gave
+12, and a copy of the net made after ``-start_incremental`` got 12: the
+incremental router knows only the nets that existed when it started.
+
+The fifth ECO (``flow/lrb_channel/eco.tcl``) makes each net of the slew
+repair again after the incremental route starts (4 nets), and the stage now
+fails if any net with pins is left without a wire. It routed with no
+violation and no open net: 47,829 cells, flow setup +4.1 ps at SS, hold
++3.0 ps at FF, worst clock-sink slew 32.2 ps, port-register skew as before.
+
+The finish stage now also gives the grid's V4 arrays onto the RAMs' M4
+supply pins an M4 pad one minimum width shorter (72 nm in place of 96 nm,
+which the deck's M4.W.3 forbids as an even multiple of the minimum): the
+top's sign-off sampled those vias inside the partitions (6,312 markers),
+the partition's own run had not sampled them. 5,440 vias in two via
+definitions; no wire moves, and the abstract is unchanged.
+
+Whole sign-off of the fifth ECO (``signoff run --record``, signoff 1.6d):
+27 checks pass, electrical among them, and the verdict is SIGNOFF PASS
+(a first run failed only on the FF slew row left in the pending list, which
+was then removed). Setup +4.1 ps at SS, hold +3.6 ps at FF, 104.8 mW,
+456,443 um of wire; DRC ran on 52 of 256 windows.

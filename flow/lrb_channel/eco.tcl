@@ -25,15 +25,54 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+# And the pins of every net, since a repair that removes a buffer joins two
+# nets of cells that stay where they are.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
 
 # SLEW AT THE FAST CORNER
 # One net of 96 loads in the write path read 325 ps at FF against the
-# Liberty's 320 ps after the sixth route's ECO. The repair runs on the
+# Liberty's 320 ps after the sixth route's ECO, under the limit on the
+# flow's own extraction: the repair keeps a 10% margin. It runs on the
 # extracted wires, since under incremental global routing it stopped on a
-# net whose route it could not rebuild (RSZ-0074).
-repair_design
+# net whose route it could not rebuild (RSZ-0074). Nets it creates here get
+# no guides unless the incremental router sees them change (below).
+repair_design -slew_margin 10
 
 global_route -start_incremental
+
+# The incremental router knows only the nets that existed when it started,
+# and gives no guide to a net made before then however its pins change: in
+# the fourth ECO one of the slew repair's nets (net10039) stayed open. Each
+# net that the repair made is made again now, with the same pins.
+set remade 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $pins_before $name]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set copy [odb::dbNet_create $block ${name}_eco]
+  $copy setSigType [$net getSigType]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $copy
+  }
+  odb::dbNet_destroy $net
+  incr remade
+}
+puts "nets of the slew repair made again: $remade"
 
 # CLOCK SINKS AWAY FROM THEIR LEAVES
 # The tree can leave a flop on a branch net among leaf buffers, or a flop
@@ -156,8 +195,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of every net on a new, resized or moved cell are taken up, and the
-# global router gives them fresh guides.
+# Wires of every net on a new, resized or moved cell, and of every net whose
+# pins changed, are taken up, and the global router gives them fresh guides.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -175,11 +214,23 @@ foreach inst [$block getInsts] {
 dict for {name net} $moved_nets {
   dict set touched $name $net
 }
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
 puts "ECO nets rerouted: [dict size $touched]"
+# Every pin of a touched net is connected again, which marks the net for
+# the incremental router.
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
   }
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
@@ -191,6 +242,16 @@ detailed_route \
   -or_seed 7 \
   -verbose 1
 check_antennas -report_file $reports/antenna_eco.rpt
+# A net with pins and no wire would be an open at sign-off: stop here.
+set open_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets] > 0} {
+  error "ECO left [llength $open_nets] nets unrouted: [lrange $open_nets 0 9]"
+}
 design_is_routed -verbose
 write_db $::env(RESULT)
 
