@@ -979,12 +979,16 @@ layer     use                               width (um)  pitch (um)
 ========  ================================  ==========  ==========
 M7        straps onto the partition pins    0.544       4.32
 M8        mesh, VDD and VSS 3.0 um apart    2.0         6.0
-M9        mesh and pins, 22.5 um apart      8.0         45 per net
+M9        mesh and pins, VDD and VSS        2.0         9.0 per net
+          alternating 4.5 um apart
 ========  ================================  ==========  ==========
 
-M8 and M9 carry no signals, so they are wide: M8 at its 2 um maximum and M9
-8 um under each bump. Both at 1.6 um left 2.0% of drop with each partition's
-power spread over its area, against the top's 1.6%.
+M8 and M9 carry no signals, so they are wide: both at the deck's 2 um maximum
+(M9.W.5; the technology LEF has no such limit). A bump's 16 um pad covers two
+M9 straps of its net, 9 um apart. Both layers at 1.6 um, with M9 straps 45 um
+apart per net, left 2.0% of drop with each partition's power spread over its
+area, against the top's 1.6%; 8 um M9 straps under each bump read 1.1% but
+break the deck's width rule.
 
 The limit of 2% static IR drop per rail is shared between the levels, since
 their drops add: 0.4% in the partition and 1.6% at the top. The plan's estimate

@@ -3,7 +3,7 @@ TOP_ROUTE_THREADS ?= 4
 TOP_CHANNEL_VIEWS ?= $(CHANNEL_DIR)/abstract
 TOP_CHANNEL_GDS ?= $(CHANNEL_DIR)/final/final.gds
 
-.PHONY: cts-lrb_top groute-lrb_top route-lrb_top final-lrb_top
+.PHONY: cts-lrb_top groute-lrb_top route-lrb_top eco-lrb_top final-lrb_top
 
 # A failed stage leaves no result behind, so the next make runs it again.
 define top_route_stage
@@ -41,16 +41,27 @@ $(TOP_DIR)/route/route.digest: $(TOP_DIR)/route/groute.odb flow/lrb_top/route.tc
 $(TOP_DIR)/route/route.odb: $(TOP_DIR)/route/route.digest
 	$(call top_route_stage,flow/lrb_top/route.tcl,$(@D)/route.log,STEP=detail SOURCE=$(TOP_DIR)/route/groute.odb SDC=$(TOP_SDC) DONT_USE=$(CELL_LIST))
 
+# ECO ON THE ROUTED DATABASE
+# Hold and setup misses on extracted wires are repaired in place, and only
+# the touched nets are routed again.
+eco-lrb_top: $(TOP_DIR)/route/eco.odb
+
+$(TOP_DIR)/route/eco.digest: $(TOP_DIR)/route/route.odb $(TOP_SDC) $(CELL_LIST) $(TOP_VIEW_LIBS) \
+  flow/lrb_top/eco.tcl $(TOP_STAGE_TCL) FORCE
+	$(digest)
+$(TOP_DIR)/route/eco.odb: $(TOP_DIR)/route/eco.digest
+	$(call top_route_stage,flow/lrb_top/eco.tcl,$(@D)/eco.log,SOURCE=$(TOP_DIR)/route/route.odb SPEF=$(TOP_DIR)/route/route.spef SDC=$(TOP_SDC) DONT_USE=$(CELL_LIST))
+
 # FILL, FINAL DATABASE, GDS, NETLIST AND PARASITICS
 # The partition's stream is merged into the top's.
 final-lrb_top: $(TOP_DIR)/final/final.odb
 
-$(TOP_DIR)/final/final.digest: $(TOP_DIR)/route/route.odb $(TOP_SDC) $(TOP_VIEW_LIBS) \
+$(TOP_DIR)/final/final.digest: $(TOP_DIR)/route/eco.odb $(TOP_SDC) $(TOP_VIEW_LIBS) \
   $(TOP_CHANNEL_VIEWS)/lrb_channel.lef $(TOP_CHANNEL_GDS) \
-  flow/lrb_top/finish.tcl $(TOP_STAGE_TCL) FORCE
+  flow/lrb_top/finish.tcl flow/common/via_pads.tcl $(TOP_STAGE_TCL) FORCE
 	$(digest)
 $(TOP_DIR)/final/final.odb: $(TOP_DIR)/final/final.digest
-	$(call top_route_stage,flow/lrb_top/finish.tcl,$(@D)/final.log,SOURCE=$(TOP_DIR)/route/route.odb SDC=$(TOP_SDC) CHANNEL_ABSTRACT=$(TOP_CHANNEL_VIEWS)/lrb_channel.lef CHANNEL_GDS=$(TOP_CHANNEL_GDS))
+	$(call top_route_stage,flow/lrb_top/finish.tcl,$(@D)/final.log,SOURCE=$(TOP_DIR)/route/eco.odb SDC=$(TOP_SDC) CHANNEL_ABSTRACT=$(TOP_CHANNEL_VIEWS)/lrb_channel.lef CHANNEL_GDS=$(TOP_CHANNEL_GDS))
 $(TOP_DIR)/final/final.gds $(TOP_DIR)/final/final.v $(TOP_DIR)/final/final.spef: $(TOP_DIR)/final/final.odb ;
 
 # VIEWS FOR THE CHIP

@@ -8,10 +8,10 @@ BEGIN = "# BEGIN BUMP SOURCES"
 END = "# END BUMP SOURCES"
 
 # BUMP AREA
-# A bump is a pad-sized area on its 8 um M9 strap: feed points every 4 um over
-# 16 um along the strap, in three columns 3 um apart across it.
+# A bump is a 16 um pad over two M9 straps of its net, 4.5 um to each side of
+# its centre: feed points every 4 um over 16 um along each strap.
 PAD_OFFSETS = (-8.0, -4.0, 0.0, 4.0, 8.0)
-STRAP_OFFSETS = (-3.0, 0.0, 3.0)
+STRAP_OFFSETS = (-4.5, 4.5)
 
 
 def read_bumps(path):

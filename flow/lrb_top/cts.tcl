@@ -103,6 +103,15 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
+# LONG CLOCK NETS
+# The ring clock's reset synchronizer sits by its port at the die's left
+# edge, 200 um from its leaf. Split at 100 um by the global route's repair,
+# that net read 105 ps of clock-pin slew at TT on 15 pins against 60 (third
+# top route). As in the partition, the tree's nets are split at 60 um here,
+# before the trunk, the channel branch and the RAM buffers are added: a
+# buffer on one arm of the trunk alone would undo its balance.
+repair_clock_nets -max_wire_length 60
+
 # One buffer beside the clock pin ahead of the trees of the clock gates and
 # flops, where the balancing below can delay them all. The tree builder puts
 # its root near the middle of the sinks, far from the pin.
@@ -183,17 +192,24 @@ foreach iterm $ram_clock_pins {
 }
 
 # PARTITION TRUNK
-# An H-tree from the clock pin to the four partition clock pins, just above
-# the partitions: a root at the die centre, two repeaters on each arm, a
-# branch buffer midway between each pair of partitions and a leaf buffer at
-# each pin. The floorplan is symmetric about the centre, so the arms are
-# mirror images. A leaf buffer keeps the pin's slew near that of the driver
-# the partition was timed with.
+# An H-tree from the clock pin to the four partition clock pins, in the
+# first row above the partitions: a root at the die centre, two repeaters on
+# each arm, a branch buffer midway between each pair of partitions and a
+# leaf buffer at each pin. The floorplan's partitions and channels are
+# symmetric about the centre, so the arms are mirror images. A leaf buffer
+# keeps the pin's slew near that of the driver the partition was timed with.
+#
+# The top's larger RAM stands 2.16 um above the partitions, left of the
+# centre. With the trunk 4 um above the partitions, the left arm's first net
+# had to cross that RAM and was routed 40 um up and over it: the partition
+# clock pins spread from 1.7 ps at the tree to 35 ps after routing (third
+# top route). In the first row the arms pass under the RAM; on the third
+# route's tree the spread at global routing fell from 29 to 12 ps at SS
+# (runs/top_route_4.rst).
 set pin_x [lsort -real [lmap iterm $partition_clock_pins {
   ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]
 }]]
-set pin_y [ord::dbu_to_microns [lindex [[lindex $partition_clock_pins 0] getAvgXY] 2]]
-set trunk_y [expr {$pin_y + 4.0}]
+set trunk_y [expr {[ord::dbu_to_microns $partition_top] + 0.27}]
 set centre [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2.0}]
 set trunk [add_clock_buffer BUFx16f_ASAP7_75t_SL partition_clock_root $clock_net $centre $trunk_y]
 set arm [expr {$centre - ([lindex $pin_x 0] + [lindex $pin_x 1]) / 2.0}]

@@ -14,6 +14,11 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+# RAM SUPPLY VIAS
+# As in the partition, though the top's RAM pins have not needed it so far.
+source $::env(FLOW_DIR)/common/via_pads.tcl
+trim_m4_via_pads
+
 # FINAL DATABASE
 write_db $::env(RESULT)
 foreach obstruction [[ord::get_db_block] getObstructions] {

@@ -1,0 +1,140 @@
+source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/lrb_top/report.tcl
+read_db $::env(SOURCE)
+
+set macro_libs [lmap master {fakeregfile_128x64 fakeram_256x64} {
+  string cat $kit_lib_dir/$master.lib
+}]
+read_kit_liberty {slow fast} $macro_libs
+set partition_views {}
+foreach corner {slow fast} {
+  set view $::env(CHANNEL_VIEWS)/lrb_channel_$corner.lib
+  read_liberty -corner $corner $view
+  dict set partition_views $corner [partition_tree_paths $view]
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+apply_dont_use $::env(DONT_USE)
+set_kit_parasitics M7
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
+set block [ord::get_db_block]
+set reports [file dirname $::env(RESULT)]
+report_top_stage routed
+
+# CELLS AS ROUTED
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+# And the pins of every net, since a repair that removes a buffer joins two
+# nets of cells that stay where they are.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# HOLD AND SETUP ON EXTRACTED WIRES
+# The third top route missed hold at FF by 19.8 ps on 67 input paths into
+# u_channel1, whose clock pin the routed trunk reached last, and the flow's
+# own figure after detailed routing was -22.6 ps. Hold is repaired here on
+# the extracted wires with both corners loaded, which reads a few ps worse
+# than sign-off's one corner at a time; setup keeps what it has.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 5 -verbose
+
+# Cells the repairs left alone are locked while the new and resized ones
+# are legalized, so that the rest of the routing stands.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net on a new, resized or moved cell, and of every net whose
+# pins changed, are taken up, and each pin is connected again so that the incremental router gives the net new
+# guides (a net that does not change after the router starts gets none).
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+puts "ECO nets rerouted: [dict size $touched]"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_connect
+
+# DETAILED ROUTE
+detailed_route \
+  -output_drc $reports/eco_drc.rpt \
+  -or_seed 7 \
+  -verbose 1
+check_antennas -report_file $reports/antenna_eco.rpt
+# A net with pins and no wire would be an open at sign-off: stop here.
+set open_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets] > 0} {
+  error "ECO left [llength $open_nets] nets unrouted: [lrange $open_nets 0 9]"
+}
+design_is_routed -verbose
+write_db $::env(RESULT)
+
+# TIMING ON EXTRACTED WIRES
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $reports/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $reports/eco.spef
+}
+report_top_stage eco
