@@ -211,6 +211,50 @@ not the sign-off command's.
      - 6,312 M4.W.3, 29 M9.W.5 (sign-off)
      - 22,248 plus four partitions (SLVT 1.7%)
      - 654.48 x 207.36 um; IR 2.20% by sign-off, 1.13% spread
+   * - sixth route, fourth ECO (not kept)
+     - lrb_channel
+     - pins of touched nets connected again, on 2971d2e
+     - ECO (one net without guide, open)
+     - +4.7 (flow)
+     - 0
+     - +3.0 (flow)
+     - 0
+     - 0
+     - 47,829
+     - ``net10039`` unrouted
+   * - sixth route, fifth ECO
+     - lrb_channel
+     - 03fe227 scripts
+     - ECO, fill, GDS, views, whole sign-off: SIGNOFF PASS
+     - +4.1 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 0
+     - 47,829 (SLVT 2.2%)
+     - 52.3%; IR 0.387%; port skew 41.9 ps; clock-pin slew 23.1 ps
+   * - clean rebuild, ``make signoff``
+     - lrb_channel
+     - 2971d2e, clean checkout
+     - RTL to GDS, views, whole sign-off (SIGNOFF OPEN, the recorded FF slew row)
+     - +6.5 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 47,825
+     - same figures as the sixth route's second ECO
+   * - fourth top route
+     - lrb_top
+     - e353d84 scripts, sixth partition route's views
+     - detailed route (0 violations); ECO stage running
+     - -10.6 (flow)
+     - -10.6 (flow)
+     - -14.1 (flow, both corners)
+     - 0
+     - 0 (router)
+     - 22,020 plus four partitions (SLVT 1.9%)
+     - 654.48 x 207.36 um; partition clock pins 185.8 to 205.7 ps at SS
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of
@@ -232,4 +276,5 @@ Records:
 * `Static IR drop of the top <top_ir_1.rst>`_
 * `Sixth route of the partition <partition_route_4.rst>`_
 * `Third route of the top <top_route_3.rst>`_
+* `Fourth route of the top <top_route_4.rst>`_
 * Worst paths at placement: ``lrb_channel_place_paths.txt``, ``lrb_top_place_paths.txt``

@@ -198,3 +198,15 @@ Whole sign-off of the fifth ECO (``signoff run --record``, signoff 1.6d):
 (a first run failed only on the FF slew row left in the pending list, which
 was then removed). Setup +4.1 ps at SS, hold +3.6 ps at FF, 104.8 mW,
 456,443 um of wire; DRC ran on 52 of 256 windows.
+
+Clean rebuild
+-------------
+
+``make signoff`` on a clean checkout of 2971d2e (the second ECO's scripts),
+with an empty HOME, rebuilt the partition from its RTL: synthesis,
+placement, tree, routing, the second ECO, GDS and views, 8 threads for
+routing. Its whole sign-off read the same figures as this record's second
+ECO (setup +6.5 ps, hold +5.1 ps, 456,420 um of wire, the 324.9 ps FF slew
+under its pending row): SIGNOFF OPEN. That sign-off step had been stopped
+once by a mistaken kill and was run again alone with ``make
+signoff-lrb_channel`` in the same checkout.
