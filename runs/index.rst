@@ -246,15 +246,26 @@ not the sign-off command's.
      - same figures as the sixth route's second ECO
    * - fourth top route
      - lrb_top
-     - e353d84 scripts, sixth partition route's views
-     - detailed route (0 violations); ECO stage running
-     - -10.6 (flow)
-     - -10.6 (flow)
-     - -14.1 (flow, both corners)
+     - e353d84 scripts, sixth partition route's views (second ECO to routing, fifth ECO from the top's ECO on)
+     - detailed route, ECO, fill, GDS with the fifth ECO's stream, views, whole sign-off
+     - +2.5 (sign-off)
      - 0
-     - 0 (router)
-     - 22,020 plus four partitions (SLVT 1.9%)
-     - 654.48 x 207.36 um; partition clock pins 185.8 to 205.7 ps at SS
+     - +4.5 (sign-off)
+     - 0
+     - 0 on 278 of 1,386 windows (sign-off)
+     - 22,751 plus four partitions (SLVT 1.8%)
+     - 654.48 x 207.36 um; IR 2.14% by sign-off, 1.04% spread; clock-pin slew 65.0 ps on 6 pins
+   * - clean rebuild, ``make signoff``
+     - lrb_top
+     - 2971d2e, clean checkout, 4 threads
+     - RTL to GDS, views, whole sign-off (SIGNOFF FAIL)
+     - +22.6 (sign-off)
+     - 0
+     - -34.5 (sign-off, 551 endpoints)
+     - 0
+     - 6,312 M4.W.3, 29 M9.W.5 (sign-off)
+     - not read
+     - electrical: 357 ps of slew at SS on 21 pins
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of

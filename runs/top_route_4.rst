@@ -95,7 +95,47 @@ SS stays over 100 ps in the flow's reading. A flop of
 um away behind a repair buffer; the register tree's balance on the routed
 wires is the next thing to work on.
 
-Global routing had no overflow. The ECO stage on the routed database
-inserted 241 hold buffers (``RSZ-0064``: not every hold check within its
-10 ps margin) and rerouted 1,467 nets; its detailed routing was still in
-its first iterations when this record was written.
+Global routing had no overflow. The ECO stage on the routed database, with
+the fifth partition ECO's views, inserted 241 hold buffers (``RSZ-0064``:
+not every hold check within its 10 ps margin) and rerouted 1,467 nets; its
+detailed routing ended with no violation and no net without wire. Flow
+figures after it: setup +10.4 ps at SS, hold -2.2 ps at FF on one endpoint
+(both corners loaded), 22,751 cells (1,778 hold cells, SLVT 1.8%). The
+finish stage swapped 1,232 of the top's own RAM supply vias for odd M4 pads
+as well.
+
+Own checks on the final layouts (fifth partition ECO and this route):
+
+* ``check-flat-timing``: FAIL, func SS setup -32.3 ps (TNS -213.6 ps)
+  through ``ctl_*`` and -31.8 ps through ``phy_*``; the worst path runs
+  from ``u_channel0`` (the latest partition clock pin, 205.8 ps) through a
+  partition output buffer into ``u_retry_seq``. The target stops at the
+  first corner that misses, so func FF and the shift mode were not run.
+* ``check-clock-hierarchy``: FAIL, 108.8 ps of skew at SS (insertion 357.3
+  to 466.2 ps), from a top FIFO flop to ``u_channel0``'s write-path input
+  flops; the worst tree slew is 101.7 ps at ``partition_clock_u_channel0/A``,
+  the end of the branch buffer's 82 um net. The other corners were not run.
+* ``audit-routed`` PASS (0 off-list cells; SLVT 2.2% and 1.8%),
+  ``check-floorplan-routed`` PASS, scan shift PASS at both levels,
+  ``check-bump-sources`` PASS; each bad-input target failed as it must.
+
+Whole sign-off
+--------------
+
+``signoff run --record`` (signoff 1.6d) on the final layout: 25 checks
+pass, among them setup +2.5 ps at SS, hold +4.5 ps at FF, electrical, DRC
+(0 markers on 278 of 1,386 windows: the M4.W.3 and M9.W.5 markers are
+gone), LVS, levels (the partition's PASS), coverage 99.5% and mutants 93.3%
+(control 95%). The first run failed only on the pending rows of hold and
+DRC, which nothing failed under any more; they were removed and the run
+repeated: SIGNOFF OPEN, 27 checks pass. Open:
+
+::
+
+    fail slew/func/TT: 64.952 ps (at most 60), u_error_log.gen_fifo[2].u_fifo.gen_entry[0].value[4]$_DFF_P_/CLK; 6 of 2189 pins over
+    fail drop/VDD: 2.1276 % (at most 1.6), 14.9 mV at u_channel2 (409.32, 82.884)
+    fail drop/VSS: 2.1374 % (at most 1.6), 15 mV at u_channel3 (573.48, 82.5)
+
+The spread IR check reads 1.04% (VDD) and 1.02% (VSS) on this layout,
+against 1.10% and 1.13% with the third route's 8 um M9 straps.
+

@@ -23,15 +23,12 @@ paths through the RAMs rest on the kit's typical-only abstract views and are
 estimates.
 
 Partition figures are from the sixth route with its fifth ECO (scripts of
-03fe227), judged by a whole `signoff run` of that commit's configuration.
-Top figures, and those of the project's own checks through the hierarchy,
-are from the third top route (scripts of d7e1353, placed and routed against
-the sixth route's views after its first ECO and finished with the second
-ECO's stream) and its whole `signoff run` of commit 6f7d9b0, except where a
-row names another run. The fourth top route (scripts of e353d84) carries
-the fixes for the third's misses; it was routed clean and its ECO stage was
-still running when this README was written, so none of its figures stand
-here but those in [runs/top_route_4.rst](runs/top_route_4.rst).
+03fe227), top figures from the fourth top route (scripts of e353d84, placed
+and routed against the sixth route's views, its ECO stage and finish with
+the fifth partition ECO's views and stream); both are judged by whole
+`signoff run`s, and the project's own checks ran on these two layouts
+([runs/partition_route_4.rst](runs/partition_route_4.rst),
+[runs/top_route_4.rst](runs/top_route_4.rst)).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,25 +38,25 @@ here but those in [runs/top_route_4.rst](runs/top_route_4.rst).
 | bench, both levels | every run passes | 11 of 11 runs at each level | whole runs |
 | coverage | 90% lines and branches | 100% / 100% (partition), 99.5% / 99.5% (top) | whole runs |
 | mutants | 85% and 70% | 93.3% / 100% (partition), 93.3% / 95% (top) | whole runs |
-| setup at SS, 943 ps | met | +4.1 ps (partition), +14.7 ps (top, partitions by their views) | whole runs |
-| hold at FF | met | +3.6 ps (partition), -19.8 ps on 67 endpoints (top, open) | whole runs |
-| flat timing, both levels, func and shift at SS and FF | met | func SS setup -15.6 ps through `ctl_*` and -14.2 ps through `phy_*` (open); hold +4.1 ps | `check-flat-timing` |
-| insertion through the hierarchy | 600 ps | 374.2 to 486.5 ps at SS | `check-clock-hierarchy` |
-| skew through the hierarchy | 100 ps | 112.3 ps at SS (open), 99.4 ps at FF | `check-clock-hierarchy` |
+| setup at SS, 943 ps | met | +4.1 ps (partition), +2.5 ps (top, partitions by their views) | whole runs |
+| hold at FF | met | +3.6 ps (partition), +4.5 ps (top) | whole runs |
+| flat timing, both levels, func and shift at SS and FF | met | func SS setup -32.3 ps through `ctl_*` and -31.8 ps through `phy_*` (open); func FF and shift not run, since the target stops at the first miss | `check-flat-timing` |
+| insertion through the hierarchy | 600 ps | 357.3 to 466.2 ps at SS | `check-clock-hierarchy` |
+| skew through the hierarchy | 100 ps | 108.8 ps at SS (open); FF and TT not run, as above | `check-clock-hierarchy` |
 | port skew, partition | 47 ps | 41.9 ps | partition whole run |
-| clock-pin slew at TT | 60 ps | 23.1 ps (partition), 105.3 ps on 15 pins of the ring clock (top, open) | whole runs |
+| clock-pin slew at TT | 60 ps | 23.1 ps (partition), 65.0 ps on 6 of 2,189 top flop pins (top, open) | whole runs |
 | slew, capacitance, fanout | Liberty's and the SDC's | met (partition, top) | whole runs |
-| IR drop | 0.4% partition, 1.6% top | 0.387% partition; top 2.20% by sign-off (open, tool limit), 1.13% with partition power spread | whole runs, `check-ir-spread` |
-| DRC | no new rule | 0 on 52 of 256 windows (partition), 6,312 M4.W.3 and 29 M9.W.5 markers (top, open) | whole runs |
+| IR drop | 0.4% partition, 1.6% top | 0.387% partition; top 2.14% by sign-off (open, tool limit), 1.04% with partition power spread | whole runs, `check-ir-spread` |
+| DRC | no new rule | 0 on 52 of 256 windows (partition), 0 on 278 of 1,386 windows (top) | whole runs |
 | LVS | clean | clean (partition), clean (top) | whole runs |
 | scan shift, every chain | passes | 8 of 8 (partition), 35 of 35 (top) | `check-scan-shift-*` |
 | off-list cells | 0 | 0 at both levels, routed | `audit-routed` |
-| SLVT share | 35% | 2.2% (partition), 1.7% (top) | `audit-routed` |
+| SLVT share | 35% | 2.2% (partition), 1.8% (top) | `audit-routed` |
 | partition utilization | 54% | 52.3% routed | partition whole run, `check-floorplan-routed` |
 | channels between partitions | 12 um | 10.8 um | `check-floorplan-routed` |
 | partition instances | about 26,000 | 47,829 routed (open) | partition whole run |
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: 27 pass | partition whole run |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 pass; slack (hold), ir, drc, clocks and levels fail (signoff/pending); lvs and macros failed only on stale pending rows, since removed | top whole run |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 27 pass; ir (tool limit) and clocks (clock-pin slew) open in signoff/pending | top whole run |
 
 ## Closed and open
 
@@ -70,48 +67,49 @@ Closed: the specification and interface ([doc/spec.rst](doc/spec.rst),
 audit, constraints by level and mode, and both levels from synthesis to GDS
 with their views and the hand-off set
 ([doc/integration.rst](doc/integration.rst)). The partition is signed off
-(SIGNOFF PASS, sixth route and fifth ECO), and `make signoff` rebuilt it
-from a clean checkout of 2971d2e to the same figures as its record.
+(SIGNOFF PASS, sixth route and fifth ECO); `make signoff` rebuilt the
+partition of commit 2971d2e (its second ECO) from a clean checkout to the
+same figures as that ECO's record. The top's DRC, hold and electrical items
+pass on the fourth top route.
 
 Open, each with its figure in `signoff/pending` and the records in `runs/`:
 
-- The top's fourth route: its ECO stage, finish, views, whole sign-off and
-  the project's own checks through the hierarchy have not run on it yet.
-  It carries the fixes below, each still to be judged at sign-off
+- The skew through the hierarchy (108.8 ps at SS against 100) and flat
+  timing (func SS setup -32.3 ps from `u_channel0`, the latest partition
+  clock pin, into the top's registers and through `ctl_*` and `phy_*`). The
+  fourth route's trunk runs in the first row above the partitions, under the
+  top's larger RAM, and its partition clock pins spread over 20 ps routed
+  against 35 ps in the third route; the top's own register tree spread from
+  59 ps at the tree to 91 ps routed, and the branch buffer's 82 um nets to
+  the leaf buffers reach 101.7 ps of slew at SS. Balancing the register tree
+  and those leaf nets on the routed wires is the next step
   ([runs/top_route_4.rst](runs/top_route_4.rst)).
-- The top's clock trunk and hold: in the third route the trunk's left arm was
-  routed up and over the top's larger RAM, the partition clock pins spread
-  from 1.7 ps at the tree to 35 ps, and hold missed at FF on 67 input paths
-  into `u_channel1` (-19.8 ps), with 112.3 ps of skew through the hierarchy
-  and flat-timing setup misses into the partitions' clock gates (-15.6 ps)
-  ([runs/top_route_3.rst](runs/top_route_3.rst)). The fourth route's trunk
-  runs in the first row above the partitions, under the RAM: its pins spread
-  over 20 ps routed. Its own register tree spread from 59 to 91 ps in
-  routing, so the flow still reads about 110 ps through the hierarchy at SS;
-  the top's new ECO stage repairs hold on the extracted wires.
 - The top's IR drop by sign-off: the analysis puts each partition's power on
   one point of each M6 supply strap, on the partition's centre line, and
-  reads 2.20%; with the same power spread over the partition the grid reads
-  1.13% ([runs/top_ir_1.rst](runs/top_ir_1.rst)). `check-ir-spread`
+  reads 2.14%; with the same power spread over the partition the grid reads
+  1.04% ([runs/top_ir_1.rst](runs/top_ir_1.rst)). `check-ir-spread`
   stands in, and the item stays open as a tool limit (signoff 1.6d read the
-  same 2.19% and 2.20% again on the third route). The fourth route's M9 mesh
-  has not been judged.
-- The top's DRC (third route): 6,312 markers of M4.W.3 inside the
-  partitions, traced to the grid's V4 arrays on the RAMs' M4 supply pins,
-  whose 96 nm pads the partition's own run had not sampled; the partition's
-  finish stage now gives them 72 nm pads (the fifth ECO's stream). 29 of
-  M9.W.5: the deck allows M9 at most 2 um wide; the fourth route's M9 is a
-  mesh of 2 um straps.
-- The top's clock-pin slew (third route): 105.3 ps at TT on 15 pins of the
-  ring clock's tree, `u_ring_reset_sync.stage1` the worst, on one long net;
-  the fourth route splits clock nets at 60 um after the tree. The top's
-  `levels` item failed on the partition's FAIL, which is now a PASS.
-- `make signoff` from a clean checkout (commit 2971d2e, outside CI): it
-  rebuilt the partition from RTL through synthesis, placement, routing, its
-  second ECO, GDS and views, and its sign-off read the same figures as the
-  record (setup +6.5 ps, hold +5.1 ps, the FF slew miss open). That step was
-  stopped once by mistake and run again by itself; the top's part was still
-  routing when this README was written. It has not been run on this commit.
+  third route's 2.19% and 2.20% again).
+- The top's clock-pin slew: 65.0 ps at TT on 6 of 2,189 flop clock pins
+  (limit 60), `u_error_log`'s FIFO flops the worst. The third route's
+  105.3 ps on the ring clock is gone with its long net split at 60 um.
+- `make signoff` from a clean checkout has run once, on commit 2971d2e
+  (outside CI, with an empty HOME), end to end in 302 minutes, and ended
+  MAKE SIGNOFF FAIL on four steps: both sign-off runs, `check-flat-timing`
+  (func SS setup -5.7 ps) and `check-clock-hierarchy` (126.8 ps at SS);
+  every other step, the bad-input targets among them, passed. It rebuilt the partition from RTL to
+  GDS and views with the same figures as its record (setup +6.5 ps, hold
+  +5.1 ps, the FF slew miss then open); that sign-off step was stopped once
+  by mistake and run again by itself. It rebuilt the top to GDS as well, but
+  not to the third route's figures: the third route had been placed and
+  routed at 6 threads against the first partition ECO's views, while make
+  runs the top at 4 threads against the views it has just built. That top
+  read SIGNOFF FAIL: electrical (357 ps of slew at SS on 21 pins against
+  320), hold -34.5 ps at FF on 551 input endpoints, and the third route's
+  DRC, IR and clock-slew misses. Likewise the fourth top route was placed,
+  clocked and routed against the second partition ECO's views and finished
+  against the fifth's; a clean rebuild of this commit builds it all against
+  the fifth's, and has not been run.
 - Mutant survivors. Partition draw: the reset values of `accept_tag` bit 2
   and of `log_seq` bit 5, which never reach a port (each register loads at
   the same edge as its valid). Top draw: `state == FREE` bit 2 and
