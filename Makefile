@@ -95,7 +95,9 @@ check-bump-sources-bad: $(TOP_DIR)/pdn/pdn.odb
 
 # SIGN-OFF
 # Every step runs even when an earlier one fails, so that one pass lists every
-# miss; the target fails at the end if any did. The partition's whole run
+# miss; the target fails at the end if any did. Each step runs with -k, so
+# that flat timing and the clock check read every mode and corner even after
+# one of them misses. The partition's whole run
 # comes first, since the top's run reads its verdict.
 SIGNOFF_STEPS := signoff-lrb_channel check-bump-sources check-bump-sources-bad signoff-lrb_top \
   check-ir-spread check-ir-spread-bad \
@@ -117,7 +119,7 @@ signoff:
 	mkdir -p build/signoff
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS"

@@ -47,7 +47,7 @@ $(TOP_DIR)/route/route.odb: $(TOP_DIR)/route/route.digest
 eco-lrb_top: $(TOP_DIR)/route/eco.odb
 
 $(TOP_DIR)/route/eco.digest: $(TOP_DIR)/route/route.odb $(TOP_SDC) $(CELL_LIST) $(TOP_VIEW_LIBS) \
-  flow/lrb_top/eco.tcl $(TOP_STAGE_TCL) FORCE
+  flow/lrb_top/eco.tcl flow/lrb_top/clock_balance.tcl $(TOP_STAGE_TCL) FORCE
 	$(digest)
 $(TOP_DIR)/route/eco.odb: $(TOP_DIR)/route/eco.digest
 	$(call top_route_stage,flow/lrb_top/eco.tcl,$(@D)/eco.log,SOURCE=$(TOP_DIR)/route/route.odb SPEF=$(TOP_DIR)/route/route.spef SDC=$(TOP_SDC) DONT_USE=$(CELL_LIST))

@@ -288,4 +288,5 @@ Records:
 * `Sixth route of the partition <partition_route_4.rst>`_
 * `Third route of the top <top_route_3.rst>`_
 * `Fourth route of the top <top_route_4.rst>`_
+* `Clock balance on the routed top <top_route_5.rst>`_
 * Worst paths at placement: ``lrb_channel_place_paths.txt``, ``lrb_top_place_paths.txt``

@@ -51,7 +51,107 @@ foreach net [$block getNets] {
 # own figure after detailed routing was -22.6 ps. Hold is repaired here on
 # the extracted wires with both corners loaded, which reads a few ps worse
 # than sign-off's one corner at a time; setup keeps what it has.
+# CLOCK BALANCE
+source $::env(FLOW_DIR)/lrb_top/clock_balance.tcl
+run_clock_balance $partition_views
+# A Vt swap keeps the cell's outline and pins, so a swapped buffer counts as
+# unchanged: it stays locked in legalization and its nets keep their wires.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  set was [lindex [dict get $before $name] 0]
+  set now [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(SL|L|R)$} $was {} was_base
+  regsub {_ASAP7_75t_(SL|L|R)$} $now {} now_base
+  if {$was ne $now && $was_base eq $now_base} {
+    dict set before $name [lreplace [dict get $before $name] 0 0 $now]
+  }
+}
+report_top_stage balanced
+
+# HOLD CELLS THE BALANCED TREE NO LONGER NEEDS
+# The tree stage repaired hold against the registers' window as built, 40
+# ps before the partitions' registers at SS; balanced, the port budgets
+# count from a later mean and many of those hold cells are spare. On the
+# controller and PHY inputs they cost setup: those inputs also reach the
+# partitions' clock-gate enables, whose clock comes about 110 ps before the
+# registers', and flat timing read that class of path 30 to 35 ps worse than
+# the top's timing with the partition views (fourth top route: func SS setup
+# -32.3 ps flat through ctl_*, behind a 102 ps hold cell).
+# A hold cell goes where its path keeps at least 12 ps of hold at FF
+# without it; cells on paths with the least setup slack at SS go first.
+proc min_arrival {pin corner} {
+  set best ""
+  set vertex [lindex [$pin vertices] 0]
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge min]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) } [$path tag] -> path_corner] && $path_corner eq $corner} {
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$best eq "" || $time < $best} {
+          set best $time
+        }
+      }
+    }
+    $paths finish
+  }
+  return $best
+}
+
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    set setup [get_property [get_pins [$inst getName]/Y] slack_max]
+    if {$setup < 100.0} {
+      lappend hold_cells [list [$inst getName] $setup]
+    }
+  }
+}
+set removed 0
+foreach entry [lsort -real -index 1 $hold_cells] {
+  set name [lindex $entry 0]
+  if {$name eq "" || [$block findInst $name] eq "NULL"} {
+    continue
+  }
+  sta::worst_slack_cmd min
+  set output [get_pins $name/Y]
+  set hold [get_property $output slack_min]
+  set arrival_out [min_arrival $output fast]
+  set arrival_in [min_arrival [get_pins $name/A] fast]
+  if {$arrival_out eq "" || $arrival_in eq ""} {
+    continue
+  }
+  set delay [expr {$arrival_out - $arrival_in}]
+  if {$hold - $delay < 12.0} {
+    continue
+  }
+  set count [llength [$block getInsts]]
+  remove_buffers $name
+  set gone [expr {$count - [llength [$block getInsts]]}]
+  if {$gone == 0} {
+    puts "ECO hold cell $name kept: remove_buffers left it"
+    continue
+  }
+  if {$gone != 1} {
+    error "remove_buffers $name removed $gone cells"
+  }
+  puts [format "ECO hold cell %s removed: setup %.1f ps, hold %.1f ps, %.1f ps at FF" \
+    $name [lindex $entry 1] $hold $delay]
+  incr removed
+}
+puts "ECO hold cells removed: $removed of [llength $hold_cells] with less than 100 ps of setup slack"
+report_top_stage spare_hold
+
+# The incremental router starts after the removals: remove_buffers under a
+# started incremental route stopped at once with GRT-0703 on the first net it
+# joined.
 global_route -start_incremental
+
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 5 -verbose
 

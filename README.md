@@ -83,7 +83,14 @@ Open, each with its figure in `signoff/pending` and the records in `runs/`:
   59 ps at the tree to 91 ps routed, and the branch buffer's 82 um nets to
   the leaf buffers reach 101.7 ps of slew at SS. Balancing the register tree
   and those leaf nets on the routed wires is the next step
-  ([runs/top_route_4.rst](runs/top_route_4.rst)).
+  ([runs/top_route_4.rst](runs/top_route_4.rst)). Run at every corner, the
+  fourth route's skew passes at FF (95.4 ps) and TT (94.4 ps) and fails at
+  SS in both modes (108.8 ps); flat timing fails only func SS setup. The
+  top's ECO stage now balances the routed tree by Vt swaps (partition pins
+  185.8 to 205.7 ps became 202.8 to 205.7 ps at SS, the top's registers
+  381.6 to 472.7 ps became 423.9 to 472.3 ps) and removes the hold cells
+  that the balanced tree no longer needs; a layout from it has not yet
+  been through the checks ([runs/top_route_5.rst](runs/top_route_5.rst)).
 - The top's IR drop by sign-off: the analysis puts each partition's power on
   one point of each M6 supply strap, on the partition's centre line, and
   reads 2.14%; with the same power spread over the partition the grid reads
