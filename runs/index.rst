@@ -266,6 +266,28 @@ not the sign-off command's.
      - 6,312 M4.W.3, 29 M9.W.5 (sign-off)
      - not read
      - electrical: 357 ps of slew at SS on 21 pins
+   * - clean rebuild, ``make signoff``
+     - lrb_channel
+     - cf06245, clean checkout
+     - RTL to GDS, views, whole sign-off (SIGNOFF PASS, 28 checks)
+     - +4.1 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 0
+     - 47,829
+     - same figures as the sixth route's fifth ECO
+   * - clean rebuild, ``make signoff``
+     - lrb_top
+     - cf06245, clean checkout, 4 threads
+     - detailed route; the ECO stage stopped with DRT-1231 (a flop's SE pin without an access point)
+     - -1.7 (flow, routed)
+     - -1.7
+     - -11.3 (flow, routed)
+     - 0
+     - not reached
+     - not read
+     - run stopped by hand once later steps began to rebuild the failed ECO
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of

@@ -197,6 +197,48 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# Neighbours of every new, resized or moved cell in its row, up to 1 um
+# away, have their signal nets routed again too. A clean rebuild of the
+# fourth route's scripts stopped 16 minutes into this stage's detailed
+# routing with DRT-1231 (a flop's SE pin without an access point, beside a
+# new hold cell, on a net the ECO had not touched). Clock nets keep their
+# wires, since the balance above was measured on them.
+set changed_rows {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend changed_rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set reach [ord::microns_to_dbu 1.0]
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![dict exists $changed_rows [$box yMin]]} {
+    continue
+  }
+  foreach span [dict get $changed_rows [$box yMin]] {
+    lassign $span x0 x1
+    if {[$box xMax] + $reach >= $x0 && [$box xMin] - $reach <= $x1} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
+            && ![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] $net
+          incr neighbours
+        }
+      }
+      break
+    }
+  }
+}
+puts "ECO nets of neighbouring cells: $neighbours"
 puts "ECO nets rerouted: [dict size $touched]"
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -100,7 +100,16 @@ Open, each with its figure in `signoff/pending` and the records in `runs/`:
 - The top's clock-pin slew: 65.0 ps at TT on 6 of 2,189 flop clock pins
   (limit 60), `u_error_log`'s FIFO flops the worst. The third route's
   105.3 ps on the ring clock is gone with its long net split at 60 um.
-- `make signoff` from a clean checkout has run once, on commit 2971d2e
+- `make signoff` from a clean checkout of commit cf06245 (outside CI, empty
+  HOME) rebuilt the partition from RTL to GDS and views with exactly its
+  record's figures and signed it off (SIGNOFF PASS, 28 checks, setup
+  +4.1 ps, hold +3.6 ps, IR 0.387%); the top's ECO stage then stopped 16
+  minutes into its detailed routing with DRT-1231 (a flop's SE pin beside a
+  new hold cell without an access point), and the run was stopped once the
+  later steps began to rebuild that stage again. The ECO stage now also
+  routes again the signal nets of each changed cell's row neighbours, which
+  the kit notes give as the cure; that guard has not yet been through a
+  whole stage. Before that, `make signoff` ran once, on commit 2971d2e
   (outside CI, with an empty HOME), end to end in 302 minutes, and ended
   MAKE SIGNOFF FAIL on four steps: both sign-off runs, `check-flat-timing`
   (func SS setup -5.7 ps) and `check-clock-hierarchy` (126.8 ps at SS);
