@@ -288,6 +288,17 @@ not the sign-off command's.
      - not reached
      - not read
      - run stopped by hand once later steps began to rebuild the failed ECO
+   * - fourth top route, balanced ECO
+     - lrb_top
+     - 558fcc0 ECO and finish on the fourth route's database, fifth partition ECO's views
+     - ECO (clock balance, spare hold cells, repair), fill, GDS, views, whole sign-off
+     - +15.5 (sign-off)
+     - 0
+     - +0.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 22,101 plus four partitions (SLVT 1.6%)
+     - skew through the hierarchy 83.0 ps at SS (pass); flat func SS setup -23.6; clock-pin slew 65.0 ps on 6 pins; IR 2.14% by sign-off
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of

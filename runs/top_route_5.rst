@@ -119,3 +119,93 @@ and after the removals: setup +15.7 ps at SS, hold -3.3 ps at FF (an input of
 ``u_channel0``, ``ctl_pc1_cpl_ready``, which the hold repair has not mended in
 any round). The hold repair then inserted 88 cells (196 endpoints within its
 10 ps margin) and 478 nets were routed again.
+
+Result: the ECO with balance and spare hold cells removed
+---------------------------------------------------------
+
+Scripts of commit 558fcc0 (the row-neighbour rerouting of the next commit
+was not in it). Detailed routing ended with no violation and no net without
+wire. Flow figures on the extracted wires (both corners loaded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, SS (ps)
+     - hold WNS, FF (ps)
+     - partition clock pins, SS / FF (ps)
+     - top registers, SS (ps)
+     - cells
+   * - routed (fourth route, before the ECO)
+     - -10.6
+     - -14.1
+     - 185.8 to 205.7 / not read
+     - 381.6 to 472.7
+     - 22,020
+   * - ECO routed and extracted
+     - +14.3
+     - -3.2
+     - 202.8 to 205.7 / 135.0 to 146.4
+     - 424.7 to 472.6
+     - 22,101 (1,128 hold cells)
+   * - final (fill, GDS)
+     - +22.2
+     - -7.2
+     - as above
+     - as above
+     - 22,101
+
+The hold figure is the flow's, with both corners in one session; the whole
+sign-off below reads each corner alone.
+
+The project's own checks on the final layouts (fifth partition ECO and
+this top), every mode and corner (``make -k``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - func SS
+     - func FF
+     - func TT
+     - shift SS
+     - shift FF
+   * - skew through the hierarchy (limit 100 ps)
+     - 83.0 pass (insertion 383.1 to 466.1)
+     - 80.8 pass
+     - 69.2 pass
+     - 83.0 pass
+     - 80.8 pass
+   * - flat timing
+     - setup -23.6 FAIL (``phy_*``), -21.0 (``ctl_*``); TNS -118.5
+     - pass
+     - not run
+     - pass
+     - pass
+
+Skew through the hierarchy passes in every mode and corner (108.8 ps at SS
+before). Flat timing still misses func SS setup on the same class of path:
+``phy_pc2_rx_valid`` into ``u_channel1``'s read-path clock gate, behind a
+102 ps hold cell (``hold15045``) that this ECO's own hold repair put back,
+since the top's timing with the partition views asks for hold on that
+input at FF. The two readings of these paths, flat and by the views,
+differ by 30 to 35 ps; until that is traced, the hold repair on the
+controller and PHY inputs would need that much setup margin.
+
+Whole sign-off
+--------------
+
+``signoff run --record`` (signoff 1.6d) on this final layout: SIGNOFF OPEN,
+27 checks pass, among them setup +15.5 ps at SS (+2.5 on the fourth route),
+hold +0.9 ps at FF (+4.5), electrical, DRC, LVS and levels; 14 of the 16
+clock items pass. Open, both on their pending rows, unchanged by this ECO:
+
+::
+
+    fail slew/func/TT: 64.952 ps (at most 60), u_error_log.gen_fifo[2].u_fifo.gen_entry[0].value[4]$_DFF_P_/CLK; 6 of 2189 pins over
+    fail drop/VDD: 2.1274 % (at most 1.6), 14.9 mV at u_channel2 (409.32, 82.884)
+    fail drop/VSS: 2.1374 % (at most 1.6), 15 mV at u_channel3 (573.48, 82.5)
+
+The six FIFO clock pins hang on a leaf whose net the balance does not
+touch; splitting it in the ECO gave the detour above, so it waits for the
+next tree build. The hold margin at FF is thin (0.9 ps).

@@ -23,12 +23,16 @@ paths through the RAMs rest on the kit's typical-only abstract views and are
 estimates.
 
 Partition figures are from the sixth route with its fifth ECO (scripts of
-03fe227), top figures from the fourth top route (scripts of e353d84, placed
-and routed against the sixth route's views, its ECO stage and finish with
-the fifth partition ECO's views and stream); both are judged by whole
-`signoff run`s, and the project's own checks ran on these two layouts
+03fe227). Top figures are from the fourth top route (scripts of e353d84,
+placed and routed against the sixth route's views) taken through the ECO
+stage and finish of commit 558fcc0 with the fifth partition ECO's views and
+stream: the clock tree balanced on the routed wires and spare hold cells
+removed. Both are judged by whole `signoff run`s, and the project's own
+timing and clock checks ran on these two layouts
 ([runs/partition_route_4.rst](runs/partition_route_4.rst),
-[runs/top_route_4.rst](runs/top_route_4.rst)).
+[runs/top_route_4.rst](runs/top_route_4.rst),
+[runs/top_route_5.rst](runs/top_route_5.rst)); the scan shift, audit and
+floorplan rows are from the fourth route before this ECO.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,11 +42,11 @@ the fifth partition ECO's views and stream); both are judged by whole
 | bench, both levels | every run passes | 11 of 11 runs at each level | whole runs |
 | coverage | 90% lines and branches | 100% / 100% (partition), 99.5% / 99.5% (top) | whole runs |
 | mutants | 85% and 70% | 93.3% / 100% (partition), 93.3% / 95% (top) | whole runs |
-| setup at SS, 943 ps | met | +4.1 ps (partition), +2.5 ps (top, partitions by their views) | whole runs |
-| hold at FF | met | +3.6 ps (partition), +4.5 ps (top) | whole runs |
-| flat timing, both levels, func and shift at SS and FF | met | func SS setup -32.3 ps through `ctl_*` and -31.8 ps through `phy_*` (open); func FF and shift not run, since the target stops at the first miss | `check-flat-timing` |
-| insertion through the hierarchy | 600 ps | 357.3 to 466.2 ps at SS | `check-clock-hierarchy` |
-| skew through the hierarchy | 100 ps | 108.8 ps at SS (open); FF and TT not run, as above | `check-clock-hierarchy` |
+| setup at SS, 943 ps | met | +4.1 ps (partition), +15.5 ps (top, partitions by their views) | whole runs |
+| hold at FF | met | +3.6 ps (partition), +0.9 ps (top) | whole runs |
+| flat timing, both levels, func and shift at SS and FF | met | func SS setup -23.6 ps through `phy_*` and -21.0 ps through `ctl_*` (open); func FF, shift SS and shift FF pass | `check-flat-timing` |
+| insertion through the hierarchy | 600 ps | 383.1 to 466.1 ps at SS, 240.0 to 320.7 ps at FF | `check-clock-hierarchy` |
+| skew through the hierarchy | 100 ps | 83.0 ps at SS, 80.8 ps at FF, 69.2 ps at TT, both modes | `check-clock-hierarchy` |
 | port skew, partition | 47 ps | 41.9 ps | partition whole run |
 | clock-pin slew at TT | 60 ps | 23.1 ps (partition), 65.0 ps on 6 of 2,189 top flop pins (top, open) | whole runs |
 | slew, capacitance, fanout | Liberty's and the SDC's | met (partition, top) | whole runs |
@@ -74,23 +78,18 @@ pass on the fourth top route.
 
 Open, each with its figure in `signoff/pending` and the records in `runs/`:
 
-- The skew through the hierarchy (108.8 ps at SS against 100) and flat
-  timing (func SS setup -32.3 ps from `u_channel0`, the latest partition
-  clock pin, into the top's registers and through `ctl_*` and `phy_*`). The
-  fourth route's trunk runs in the first row above the partitions, under the
-  top's larger RAM, and its partition clock pins spread over 20 ps routed
-  against 35 ps in the third route; the top's own register tree spread from
-  59 ps at the tree to 91 ps routed, and the branch buffer's 82 um nets to
-  the leaf buffers reach 101.7 ps of slew at SS. Balancing the register tree
-  and those leaf nets on the routed wires is the next step
-  ([runs/top_route_4.rst](runs/top_route_4.rst)). Run at every corner, the
-  fourth route's skew passes at FF (95.4 ps) and TT (94.4 ps) and fails at
-  SS in both modes (108.8 ps); flat timing fails only func SS setup. The
-  top's ECO stage now balances the routed tree by Vt swaps (partition pins
-  185.8 to 205.7 ps became 202.8 to 205.7 ps at SS, the top's registers
-  381.6 to 472.7 ps became 423.9 to 472.3 ps) and removes the hold cells
-  that the balanced tree no longer needs; a layout from it has not yet
-  been through the checks ([runs/top_route_5.rst](runs/top_route_5.rst)).
+- Flat timing: func SS setup -23.6 ps through `phy_*` and -21.0 ps through
+  `ctl_*` (-32.3 ps before the balance), on controller and PHY inputs into
+  the partitions' clock-gate enables behind hold cells of about 100 ps that
+  the top's hold repair adds on the views' reading; flat timing reads these
+  paths 30 to 35 ps tighter than the views, and the cause is not yet traced.
+  The skew through the hierarchy now passes in every mode and corner (83.0
+  ps at SS against 108.8 before): the ECO stage balances the routed tree by
+  Vt swaps, which move no cell and no wire (partition pins 185.8 to 205.7 ps
+  became 202.8 to 205.7 ps at SS, the top's registers 381.6 to 472.7 ps
+  became 424.7 to 472.6 ps), and removes the hold cells the balanced tree
+  no longer needs ([runs/top_route_5.rst](runs/top_route_5.rst)). The top's
+  hold at FF is left at +0.9 ps by sign-off.
 - The top's IR drop by sign-off: the analysis puts each partition's power on
   one point of each M6 supply strap, on the partition's centre line, and
   reads 2.14%; with the same power spread over the partition the grid reads
@@ -98,7 +97,9 @@ Open, each with its figure in `signoff/pending` and the records in `runs/`:
   stands in, and the item stays open as a tool limit (signoff 1.6d read the
   third route's 2.19% and 2.20% again).
 - The top's clock-pin slew: 65.0 ps at TT on 6 of 2,189 flop clock pins
-  (limit 60), `u_error_log`'s FIFO flops the worst. The third route's
+  (limit 60), `u_error_log`'s FIFO flops the worst, unchanged by the
+  balanced ECO (splitting that leaf net in the ECO routed it again with a
+  detour, 160 ps; [runs/top_route_5.rst](runs/top_route_5.rst)). The third route's
   105.3 ps on the ring clock is gone with its long net split at 60 um.
 - `make signoff` from a clean checkout of commit cf06245 (outside CI, empty
   HOME) rebuilt the partition from RTL to GDS and views with exactly its
