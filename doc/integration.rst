@@ -154,7 +154,11 @@ ends with it.
 The top's GDS contains the partition's stream. One SPEF serves every corner,
 since the kit has a single set of extraction rules. Each timing view is
 written in a session with one corner loaded, from the constraints without
-``set_driving_cell``. The constraints source ``/opt/signoff/sdc.tcl``, which
+``set_driving_cell``. OpenSTA's ``write_timing_model`` gives each input's
+setup and hold as one nominal figure at zero input slew, without the
+constraints' 5% derates; the partition's views replace them with figures
+measured on its derated paths, setup as a table over the input's slew
+(0 to 120 ps) and hold at zero slew, where it is largest. The constraints source ``/opt/signoff/sdc.tcl``, which
 gives the port delays their reference to the mean clock arrival at the port
 registers, so the receiving flow needs that file or an equivalent procedure.
 Paths through the RAMs rest on the kit's typical-only views, so every timing

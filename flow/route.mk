@@ -83,6 +83,10 @@ $(CHANNEL_VIEWS)/timing.digest: $(CHANNEL_FINAL)/final.odb $(CHANNEL_FINAL)/fina
 	$(digest)
 $(CHANNEL_VIEWS)/lrb_channel_%.lib: $(CHANNEL_VIEWS)/timing.digest
 	$(call route_stage,flow/lrb_channel/views.tcl,$(@D)/lib_$*.log,SOURCE=$(CHANNEL_FINAL)/final.odb VIEW=$* SPEF=$(CHANNEL_FINAL)/final.spef SDC=$(CHANNEL_SDC))
+# The session that writes a corner's view also writes its registers' mean
+# clock latency, which the top's clock balance reads.
+$(CHANNEL_VIEWS)/lrb_channel_%_latency.txt: $(CHANNEL_VIEWS)/lrb_channel_%.lib
+	@test -s $@ || { echo "$@ was not written with $<"; exit 1; }
 
 # PICTURE OF THE FINAL LAYOUT
 $(LRB_BUILD)/lrb_channel_final.png: $(CHANNEL_FINAL)/final.odb flow/common/picture.tcl flow/common/picture.py

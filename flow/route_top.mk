@@ -15,6 +15,7 @@ endef
 
 TOP_STAGE_TCL := $(COMMON_TCL) flow/lrb_channel/report.tcl flow/lrb_top/report.tcl
 TOP_VIEW_LIBS := $(foreach corner,slow fast,$(TOP_CHANNEL_VIEWS)/lrb_channel_$(corner).lib)
+TOP_VIEW_LATENCY := $(foreach corner,slow fast,$(TOP_CHANNEL_VIEWS)/lrb_channel_$(corner)_latency.txt)
 
 # CLOCK TREE
 cts-lrb_top: $(TOP_DIR)/cts/cts.odb
@@ -46,7 +47,7 @@ $(TOP_DIR)/route/route.odb: $(TOP_DIR)/route/route.digest
 # the touched nets are routed again.
 eco-lrb_top: $(TOP_DIR)/route/eco.odb
 
-$(TOP_DIR)/route/eco.digest: $(TOP_DIR)/route/route.odb $(TOP_SDC) $(CELL_LIST) $(TOP_VIEW_LIBS) \
+$(TOP_DIR)/route/eco.digest: $(TOP_DIR)/route/route.odb $(TOP_SDC) $(CELL_LIST) $(TOP_VIEW_LIBS) $(TOP_VIEW_LATENCY) \
   flow/lrb_top/eco.tcl flow/lrb_top/clock_balance.tcl $(TOP_STAGE_TCL) FORCE
 	$(digest)
 $(TOP_DIR)/route/eco.odb: $(TOP_DIR)/route/eco.digest

@@ -93,6 +93,10 @@ proc measure_sinks {sinks} {
   return $times
 }
 
+proc mean_of {times} {
+  expr {[tcl::mathop::+ {*}[dict values $times]] / double([dict size $times])}
+}
+
 proc extremes {times} {
   set values [dict values $times]
   list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
@@ -263,12 +267,29 @@ proc run_clock_balance {partition_views} {
       [[$chosen getMaster] getName] [llength $names] $top_min $top_max]
   }
 
-  # 3. CENTRE
+  # 3. MEAN
   # The chain of delay buffers at the register tree's root moves every top
   # register together: its buffers are slowed one flavour at a time while
-  # that brings the registers' window closer to the centre of the
-  # partitions'.
-  set target [expr {($inside_min + $inside_max) / 2.0}]
+  # that brings the mean arrival at the top's registers (RAMs left out, as
+  # the port budgets count it) closer to the partitions' registers' mean,
+  # their pins' mean arrival plus the view's mean register latency. The port
+  # budgets then count from the same time in the top's sign-off, which takes
+  # the top's registers only, and in flat timing, which takes every
+  # register: on the balanced ECO of the fourth route the two stood 15.1 ps
+  # apart at SS and 24.2 ps at FF, the top's registers earlier.
+  set pin_mean [expr {[tcl::mathop::+ {*}[dict values $pin_times]] / double([dict size $pin_times])}]
+  # The arrivals here are late ones, under the SDC's 5% late derate, and the
+  # view's mean lies midway between early and late, so it is scaled by 1.05.
+  set target [expr {$pin_mean + 1.05 * [dict get $tree mean]}]
+  set flops {}
+  dict for {name pin} $sinks {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock]} {
+      dict set flops $name $pin
+    }
+  }
+  set top_mean [mean_of [measure_sinks $flops]]
+  puts [format "BALANCE mean before: top registers %.1f, partitions' registers %.1f" $top_mean $target]
   set chain [lsort -dictionary [lmap inst [$block getInsts] {
     if {[string match clock_delay_* [$inst getName]]} { $inst getName } else { continue }
   }]]
@@ -279,22 +300,19 @@ proc run_clock_balance {partition_views} {
       if {$vt eq ""} {
         continue
       }
-      set centre [expr {($top_min + $top_max) / 2.0}]
       set old_vt [vt_of [[$inst getMaster] getName]]
       swap_vt $inst $vt
-      set new_times [measure_sinks $sinks]
-      lassign [extremes $new_times] new_min new_max
-      if {abs(($new_min + $new_max) / 2.0 - $target) < abs($centre - $target)} {
-        set times $new_times
-        set top_min $new_min
-        set top_max $new_max
-        puts [format "BALANCE centre: %s to %s, registers %.1f to %.1f, target centre %.1f" $name \
-          [[$inst getMaster] getName] $top_min $top_max $target]
+      set new_mean [mean_of [measure_sinks $flops]]
+      if {abs($new_mean - $target) < abs($top_mean - $target)} {
+        set top_mean $new_mean
+        puts [format "BALANCE mean: %s to %s, top registers %.1f, target %.1f" $name \
+          [[$inst getMaster] getName] $top_mean $target]
       } else {
         swap_vt $inst $old_vt
       }
     }
   }
+  puts [format "BALANCE mean after: top registers %.1f, partitions' registers %.1f" $top_mean $target]
   set times [measure_sinks $sinks]
   lassign [extremes $times] top_min top_max
   set low [expr {min($top_min, $inside_min)}]

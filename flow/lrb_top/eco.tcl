@@ -11,6 +11,14 @@ foreach corner {slow fast} {
   set view $::env(CHANNEL_VIEWS)/lrb_channel_$corner.lib
   read_liberty -corner $corner $view
   dict set partition_views $corner [partition_tree_paths $view]
+  # The view's mean register latency (written with it) joins its tree paths.
+  set source [open [file rootname $view]_latency.txt]
+  set line [string trim [read $source]]
+  close $source
+  if {![regexp {^mean_register_latency ([0-9.]+)$} $line -> latency]} {
+    error "cannot read the mean register latency of $view: $line"
+  }
+  dict set partition_views $corner mean $latency
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -147,6 +155,61 @@ foreach entry [lsort -real -index 1 $hold_cells] {
 puts "ECO hold cells removed: $removed of [llength $hold_cells] with less than 100 ps of setup slack"
 report_top_stage spare_hold
 
+# HOLD CELLS ON PATHS SHORT OF SETUP
+# With the partition views' derated input checks, the controller and PHY
+# inputs into the partitions' clock-gate enables missed setup at SS by up
+# to 10.5 ps behind 102 ps hold cells (HB4xp67) that hold at FF needed only
+# in part. Flat timing through the hierarchy reads these input paths about
+# 15 ps worse again, since there the mean clock arrival that the port
+# delays count from takes in the partitions' registers as well. A hold cell
+# on a path with less than setup_target of setup slack is therefore
+# swapped for a shorter one of its Vt (HB3xp67 down to HB1xp67): each
+# size is measured in place, and the size with the most margin on both
+# sides, min(setup - setup_target, hold at FF - 10 ps), is kept.
+set setup_target 20.0
+proc hold_margins {name} {
+  set output [get_pins $name/Y]
+  list [get_property $output slack_max] [get_property $output slack_min]
+}
+set shrunk 0
+set short_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^HB(\d)xp67_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> size vt] && $size > 1} {
+    set setup [get_property [get_pins [$inst getName]/Y] slack_max]
+    if {$setup < $setup_target} {
+      lappend short_cells [list [$inst getName] $size $vt]
+    }
+  }
+}
+foreach entry $short_cells {
+  lassign $entry name size vt
+  set inst [$block findInst $name]
+  set best_master [[$inst getMaster] getName]
+  lassign [hold_margins $name] setup hold
+  set best_score [expr {min($setup - $setup_target, $hold - 10.0)}]
+  set tried [list [format "%s %.1f/%.1f" $best_master $setup $hold]]
+  for {set smaller [expr {$size - 1}]} {$smaller >= 1} {incr smaller -1} {
+    set master HB${smaller}xp67_ASAP7_75t_$vt
+    replace_cell $name $master
+    lassign [hold_margins $name] setup hold
+    lappend tried [format "%s %.1f/%.1f" $master $setup $hold]
+    set score [expr {min($setup - $setup_target, $hold - 10.0)}]
+    if {$score > $best_score} {
+      set best_score $score
+      set best_master $master
+    }
+  }
+  replace_cell $name $best_master
+  lassign [hold_margins $name] setup hold
+  if {$best_master ne "HB${size}xp67_ASAP7_75t_$vt"} {
+    incr shrunk
+  }
+  puts [format "ECO hold cell %s: %s kept, setup %.1f ps, hold %.1f ps (setup/hold of each size: %s)" \
+    $name $best_master $setup $hold [join $tried ", "]]
+}
+puts "ECO hold cells shrunk: $shrunk of [llength $short_cells] with less than $setup_target ps of setup slack"
+report_top_stage short_hold
+
 # The incremental router starts after the removals: remove_buffers under a
 # started incremental route stopped at once with GRT-0703 on the first net it
 # joined.
@@ -154,6 +217,70 @@ global_route -start_incremental
 
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 5 -verbose
+
+# HOLD REPAIR'S LEFTOVERS
+# repair_timing -hold leaves some endpoints short (RSZ-0064): with the
+# derated views, ctl_pc1_cpl_ready and ctl_pc0_cpl_ready into u_channel0,
+# which have no hold cell, stayed at -13.0 ps at FF in this session through
+# every iteration, with over 100 ps of setup at SS. Each endpoint still
+# short of hold here gets a hold cell on its own net, beside its pin,
+# sized from HB1xp67 up: the first size that brings hold at FF to 5 ps
+# while setup keeps setup_target is kept, else the size with the most
+# margin on both sides. The driver's net keeps its extracted wire, which
+# still runs to the pin, so the measure holds until the router's own.
+# The endpoints are read before any change: a path end is gone once the
+# netlist changes (its next read stopped the session with signal 11).
+set leftover_pins [lmap end [find_timing_paths -path_delay min -group_path_count 60 \
+  -endpoint_path_count 1 -slack_max 0.0] { get_property $end endpoint }]
+set leftover 0
+foreach pin $leftover_pins {
+  set pin_name [get_full_name $pin]
+  if {[$pin is_top_level_port] || [sta::is_clock $pin]} {
+    continue
+  }
+  set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [$pin port_name]]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    continue
+  }
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+    -buffer_name eco_hold_$leftover -net_name eco_hold_net_$leftover \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  incr leftover
+  # insert_buffer numbers the names that it is given: the new cell is read
+  # back as the pin's driver.
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set name [get_full_name [get_cells -of_objects $driver]]
+  if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] ref_name] ne "HB1xp67_ASAP7_75t_R"} {
+    error "ECO hold leftover $pin_name: the inserted hold cell is not its driver"
+  }
+  set best_master ""
+  set best_score ""
+  set tried {}
+  foreach size {1 2 3 4} {
+    set master HB${size}xp67_ASAP7_75t_R
+    replace_cell $name $master
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    lappend tried [format "%s %.1f/%.1f" $master $setup $hold]
+    set score [expr {min($setup - $setup_target, $hold - 5.0)}]
+    if {$best_score eq "" || $score > $best_score} {
+      set best_score $score
+      set best_master $master
+    }
+    if {$hold >= 5.0 && $setup >= $setup_target} {
+      break
+    }
+  }
+  replace_cell $name $best_master
+  puts [format "ECO hold leftover %s: %s on %s, setup %.1f ps, hold %.1f ps (setup/hold of each size: %s)" \
+    $pin_name $best_master $name [get_property $pin slack_max] \
+    [get_property $pin slack_min] [join $tried ", "]]
+}
+puts "ECO hold leftovers: $leftover endpoints given a hold cell"
 
 # Cells the repairs left alone are locked while the new and resized ones
 # are legalized, so that the rest of the routing stands.
