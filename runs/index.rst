@@ -299,6 +299,17 @@ not the sign-off command's.
      - 0 (sign-off)
      - 22,101 plus four partitions (SLVT 1.6%)
      - skew through the hierarchy 83.0 ps at SS (pass); flat func SS setup -23.6; clock-pin slew 65.0 ps on 6 pins; IR 2.14% by sign-off
+   * - fourth top route, ECO against derated views
+     - lrb_top
+     - 8487e29 ECO and finish on the fourth route's database, fifth partition ECO's views written by 8487e29
+     - ECO (balance on the mean, spare and short hold cells, repair, leftovers), fill, GDS, views, whole sign-off
+     - +7.1 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 22,887 plus four partitions (SLVT 1.6%)
+     - flat timing passes (func SS setup +4.2, func FF hold +4.2); skew through the hierarchy 83.0 ps at SS; clock-pin slew 65.2 ps on 6 pins; IR 2.14% by sign-off
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of
@@ -322,4 +333,5 @@ Records:
 * `Third route of the top <top_route_3.rst>`_
 * `Fourth route of the top <top_route_4.rst>`_
 * `Clock balance on the routed top <top_route_5.rst>`_
-* Worst paths at placement: ``lrb_channel_place_paths.txt``, ``lrb_top_place_paths.txt``
+* `Derated partition views and the top's ECO against them <top_route_6.rst>`_
+* Worst paths at placement: ``lrb_channel_place_paths.txt``, ``lrb_top_place_paths.txt``; the top's routed worst paths: ``lrb_top_route_paths.txt``

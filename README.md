@@ -25,14 +25,15 @@ estimates.
 Partition figures are from the sixth route with its fifth ECO (scripts of
 03fe227). Top figures are from the fourth top route (scripts of e353d84,
 placed and routed against the sixth route's views) taken through the ECO
-stage and finish of commit 558fcc0 with the fifth partition ECO's views and
-stream: the clock tree balanced on the routed wires and spare hold cells
-removed. Both are judged by whole `signoff run`s, and the project's own
-timing and clock checks ran on these two layouts
+stage and finish of commit 8487e29 with the fifth partition ECO's stream and
+its views as that commit writes them (input checks derated): the clock tree
+balanced on the routed wires with the top's registers' mean on the
+partitions', hold cells shortened or removed where setup was short, hold
+repaired. Both are judged by whole `signoff run`s, and every project check
+in the table ran on these two layouts
 ([runs/partition_route_4.rst](runs/partition_route_4.rst),
 [runs/top_route_4.rst](runs/top_route_4.rst),
-[runs/top_route_5.rst](runs/top_route_5.rst)); the scan shift, audit and
-floorplan rows are from the fourth route before this ECO.
+[runs/top_route_6.rst](runs/top_route_6.rst)).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,25 +43,25 @@ floorplan rows are from the fourth route before this ECO.
 | bench, both levels | every run passes | 11 of 11 runs at each level | whole runs |
 | coverage | 90% lines and branches | 100% / 100% (partition), 99.5% / 99.5% (top) | whole runs |
 | mutants | 85% and 70% | 93.3% / 100% (partition), 93.3% / 95% (top) | whole runs |
-| setup at SS, 943 ps | met | +4.1 ps (partition), +15.5 ps (top, partitions by their views) | whole runs |
-| hold at FF | met | +3.6 ps (partition), +0.9 ps (top) | whole runs |
-| flat timing, both levels, func and shift at SS and FF | met | func SS setup -23.6 ps through `phy_*` and -21.0 ps through `ctl_*` (open); func FF, shift SS and shift FF pass | `check-flat-timing` |
-| insertion through the hierarchy | 600 ps | 383.1 to 466.1 ps at SS, 240.0 to 320.7 ps at FF | `check-clock-hierarchy` |
-| skew through the hierarchy | 100 ps | 83.0 ps at SS, 80.8 ps at FF, 69.2 ps at TT, both modes | `check-clock-hierarchy` |
+| setup at SS, 943 ps | met | +4.1 ps (partition), +7.1 ps (top, partitions by their views) | whole runs |
+| hold at FF | met | +3.6 ps (partition), +4.7 ps (top) | whole runs |
+| flat timing, both levels, func and shift at SS and FF | met | pass in all four: func SS setup +4.2 ps, hold +19.8 ps; func FF hold +4.2 ps | `check-flat-timing` |
+| insertion through the hierarchy | 600 ps | 383.1 to 466.1 ps at SS, 243.8 to 320.7 ps at FF | `check-clock-hierarchy` |
+| skew through the hierarchy | 100 ps | 83.0 ps at SS, 76.9 ps at FF, 62.6 ps at TT, both modes | `check-clock-hierarchy` |
 | port skew, partition | 47 ps | 41.9 ps | partition whole run |
-| clock-pin slew at TT | 60 ps | 23.1 ps (partition), 65.0 ps on 6 of 2,189 top flop pins (top, open) | whole runs |
+| clock-pin slew at TT | 60 ps | 23.1 ps (partition), 65.2 ps on 6 of 2,189 top flop pins (top, open) | whole runs |
 | slew, capacitance, fanout | Liberty's and the SDC's | met (partition, top) | whole runs |
-| IR drop | 0.4% partition, 1.6% top | 0.387% partition; top 2.14% by sign-off (open, tool limit), 1.04% with partition power spread | whole runs, `check-ir-spread` |
-| DRC | no new rule | 0 on 52 of 256 windows (partition), 0 on 278 of 1,386 windows (top) | whole runs |
+| IR drop | 0.4% partition, 1.6% top | 0.387% partition; top 2.14% by sign-off (open, tool limit), 1.04% with partition power spread (fourth route's grid, which no ECO changes) | whole runs, `check-ir-spread` |
+| DRC | no new rule | 0 on 52 of 256 windows (partition), 0 (258 rules) on the top | whole runs |
 | LVS | clean | clean (partition), clean (top) | whole runs |
 | scan shift, every chain | passes | 8 of 8 (partition), 35 of 35 (top) | `check-scan-shift-*` |
 | off-list cells | 0 | 0 at both levels, routed | `audit-routed` |
-| SLVT share | 35% | 2.2% (partition), 1.8% (top) | `audit-routed` |
+| SLVT share | 35% | 2.2% (partition), 1.6% (top) | `audit-routed` |
 | partition utilization | 54% | 52.3% routed | partition whole run, `check-floorplan-routed` |
 | channels between partitions | 12 um | 10.8 um | `check-floorplan-routed` |
 | partition instances | about 26,000 | 47,829 routed (open) | partition whole run |
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: 27 pass | partition whole run |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 27 pass; ir (tool limit) and clocks (clock-pin slew) open in signoff/pending | top whole run |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 27 pass; ir (tool limit) and clocks (clock-pin slew at TT) open in signoff/pending | top whole run |
 
 ## Closed and open
 
@@ -73,34 +74,33 @@ with their views and the hand-off set
 ([doc/integration.rst](doc/integration.rst)). The partition is signed off
 (SIGNOFF PASS, sixth route and fifth ECO); `make signoff` rebuilt the
 partition of commit 2971d2e (its second ECO) from a clean checkout to the
-same figures as that ECO's record. The top's DRC, hold and electrical items
-pass on the fourth top route.
+same figures as that ECO's record. The top's DRC, timing and electrical
+items pass, and flat timing through the hierarchy passes in both modes at SS
+and FF: the partition views now carry the derated input checks that
+`write_timing_model` leaves out, and the ECO stage aligns the top's
+registers with the partitions' so that the port budgets count from the same
+mean arrival in the top's sign-off and in flat timing
+([runs/top_route_6.rst](runs/top_route_6.rst)).
 
 Open, each with its figure in `signoff/pending` and the records in `runs/`:
 
-- Flat timing: func SS setup -23.6 ps through `phy_*` and -21.0 ps through
-  `ctl_*` (-32.3 ps before the balance), on controller and PHY inputs into
-  the partitions' clock-gate enables behind hold cells of about 100 ps that
-  the top's hold repair adds on the views' reading; flat timing reads these
-  paths 30 to 35 ps tighter than the views, and the cause is not yet traced.
-  The skew through the hierarchy now passes in every mode and corner (83.0
-  ps at SS against 108.8 before): the ECO stage balances the routed tree by
-  Vt swaps, which move no cell and no wire (partition pins 185.8 to 205.7 ps
-  became 202.8 to 205.7 ps at SS, the top's registers 381.6 to 472.7 ps
-  became 424.7 to 472.6 ps), and removes the hold cells the balanced tree
-  no longer needs ([runs/top_route_5.rst](runs/top_route_5.rst)). The top's
-  hold at FF is left at +0.9 ps by sign-off.
 - The top's IR drop by sign-off: the analysis puts each partition's power on
   one point of each M6 supply strap, on the partition's centre line, and
   reads 2.14%; with the same power spread over the partition the grid reads
   1.04% ([runs/top_ir_1.rst](runs/top_ir_1.rst)). `check-ir-spread`
   stands in, and the item stays open as a tool limit (signoff 1.6d read the
   third route's 2.19% and 2.20% again).
-- The top's clock-pin slew: 65.0 ps at TT on 6 of 2,189 flop clock pins
-  (limit 60), `u_error_log`'s FIFO flops the worst, unchanged by the
-  balanced ECO (splitting that leaf net in the ECO routed it again with a
-  detour, 160 ps; [runs/top_route_5.rst](runs/top_route_5.rst)). The third route's
-  105.3 ps on the ring clock is gone with its long net split at 60 um.
+- The top's clock-pin slew: 65.2 ps at TT on 6 of 2,189 flop clock pins
+  (limit 60), six flops of one `u_error_log` FIFO entry. Their leaf buffer
+  stands 10 um above them at one end of the group, and the routed net
+  climbs to M6 and comes back down through 18 um of M3 (about 100 um of
+  wire for flops 34 um apart); the net also holds two flops 22 um from the
+  other six. Splitting that leaf net in the ECO routed it again with a
+  detour (160 ps; [runs/top_route_5.rst](runs/top_route_5.rst)). The third
+  route's 105.3 ps on the ring clock is gone with its long net split at
+  60 um.
+- The top's timing margins are thin: setup +7.1 ps at SS and hold +4.7 ps
+  at FF by sign-off, flat func SS setup +4.2 ps and func FF hold +4.2 ps.
 - `make signoff` from a clean checkout of commit cf06245 (outside CI, empty
   HOME) rebuilt the partition from RTL to GDS and views with exactly its
   record's figures and signed it off (SIGNOFF PASS, 28 checks, setup
@@ -109,8 +109,11 @@ Open, each with its figure in `signoff/pending` and the records in `runs/`:
   new hold cell without an access point), and the run was stopped once the
   later steps began to rebuild that stage again. The ECO stage now also
   routes again the signal nets of each changed cell's row neighbours, which
-  the kit notes give as the cure; that guard has not yet been through a
-  whole stage. Before that, `make signoff` ran once, on commit 2971d2e
+  the kit notes give as the cure; that guard has since been through a whole
+  stage on the fourth route's database (0 violations, no DRT-1231; commit
+  8487e29). The current commit's `make signoff` from a clean checkout has
+  not been run: it would place, clock and route the top against the
+  derated views, which no top route has yet been. Before that, `make signoff` ran once, on commit 2971d2e
   (outside CI, with an empty HOME), end to end in 302 minutes, and ended
   MAKE SIGNOFF FAIL on four steps: both sign-off runs, `check-flat-timing`
   (func SS setup -5.7 ps) and `check-clock-hierarchy` (126.8 ps at SS);
