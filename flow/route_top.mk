@@ -3,7 +3,7 @@ TOP_ROUTE_THREADS ?= 4
 TOP_CHANNEL_VIEWS ?= $(CHANNEL_DIR)/abstract
 TOP_CHANNEL_GDS ?= $(CHANNEL_DIR)/final/final.gds
 
-.PHONY: cts-lrb_top groute-lrb_top route-lrb_top eco-lrb_top final-lrb_top
+.PHONY: cts-lrb_top groute-lrb_top route-lrb_top eco-lrb_top eco-slew-lrb_top final-lrb_top
 
 # A failed stage leaves no result behind, so the next make runs it again.
 define top_route_stage
@@ -56,6 +56,21 @@ $(TOP_DIR)/route/eco.odb: $(TOP_DIR)/route/eco.digest
 # FILL, FINAL DATABASE, GDS, NETLIST AND PARASITICS
 # The partition's stream is merged into the top's.
 final-lrb_top: $(TOP_DIR)/final/final.odb
+
+# CLOCK-PIN SLEW (NOT YET PART OF THE FINISH)
+# A stage of its own on the ECO's routed database: leaf buffers of clock
+# pins near the 60 ps limit at TT move to the middle of their pins. Its
+# second version brought the six FIFO flops from 65.2 to 28.7 ps at TT, but
+# a sibling leaf net that took three far flops came back from routing with
+# 79.2 ps on two others (runs/top_route_6.rst), so the finish still reads
+# the ECO's database.
+eco-slew-lrb_top: $(TOP_DIR)/route/eco_slew.odb
+
+$(TOP_DIR)/route/eco_slew.digest: $(TOP_DIR)/route/eco.odb $(TOP_SDC) $(CELL_LIST) \
+  $(TOP_CHANNEL_VIEWS)/lrb_channel_typical.lib flow/lrb_top/eco_slew.tcl $(TOP_STAGE_TCL) FORCE
+	$(digest)
+$(TOP_DIR)/route/eco_slew.odb: $(TOP_DIR)/route/eco_slew.digest
+	$(call top_route_stage,flow/lrb_top/eco_slew.tcl,$(@D)/eco_slew.log,SOURCE=$(TOP_DIR)/route/eco.odb SPEF=$(TOP_DIR)/route/eco.spef SDC=$(TOP_SDC) DONT_USE=$(CELL_LIST))
 
 $(TOP_DIR)/final/final.digest: $(TOP_DIR)/route/eco.odb $(TOP_SDC) $(TOP_VIEW_LIBS) \
   $(TOP_CHANNEL_VIEWS)/lrb_channel.lef $(TOP_CHANNEL_GDS) \

@@ -132,3 +132,41 @@ Results on the final layout
   ps of skew.
 * ``check-scan-shift-lrb_top``: 35 of 35 chains. ``audit-routed``: no
   off-list cell, SLVT 1.6% (top). ``check-floorplan-routed``: PASS.
+
+Clock-pin slew stage (not kept)
+-------------------------------
+
+``flow/lrb_top/eco_slew.tcl``, a stage on the ECO's routed database
+(``make eco-slew-lrb_top``), read at TT on its own extraction. It takes
+every leaf net with a flop clock pin over 56 ps at TT: 4 nets (the FIFO
+entry with the six pins over 60 ps, two more FIFO entries at 56 to 59 ps, and
+a ``u_cfg_regs`` leaf at 57.5 ps). The FIFO entry's leaf buffer stood at
+(288.7, 181.4) um with its eight flops at x 284 to 318 um, y 168 to 175 um;
+its net climbed to M6 at y 202 um and came back down through 18 um of M3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - change
+     - watched pins after (TT)
+     - all top clock pins after (TT)
+   * - 1
+     - each leaf buffer moved to the middle of its pins, both its nets routed again (8 nets)
+     - 10.8 to 28.7 ps
+     - worst 90.6 ps, 2 over 60: the FIFO entry's near pair (22 um from the
+       moved buffer)
+   * - 2
+     - first, sinks over 15 um from their net's middle and nearer a sibling
+       leaf buffer than half that go to the sibling's net (5 flops, at most
+       half a net); then as version 1 (10 nets)
+     - 11 to 34.9 ps
+     - worst 79.2 ps, 2 over 60: two flops of register-tree leaf 43, which
+       took the three ``u_cfg_regs`` flops and was routed again
+
+Each run's detailed routing ended with 0 violations after 7 passes (45 to 55
+minutes at 4 threads, most of it the router's first two passes over the
+whole top). Neither layout is kept: the finish still reads the ECO's
+database. Next: take only nets over the 60 ps limit (the FIFO entry alone
+was brought from 65.2 to 28.7 ps by both versions), and read the slew on
+every net the stage routes again before keeping it.

@@ -1,0 +1,270 @@
+source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/lrb_top/report.tcl
+read_db $::env(SOURCE)
+
+# CLOCK-PIN SLEW ON THE ROUTED TOP
+# A stage of its own on the ECO's routed database. Sign-off limits the slew
+# at every clock pin to 60 ps at TT. After the top's ECO stages, six flops of
+# one FIFO entry (u_error_log.gen_fifo[2].u_fifo.gen_entry[0].value[0] to
+# [5]) read 65.0 ps: their leaf buffer sits 10 um above the flops and at one
+# end of them, and the routed net climbs 20 um further to M6 and comes back
+# down through 18 um of M3 (about 100 um of wire for flops 34 um apart).
+# A leaf net with a pin over slew_guard at TT has its driver moved to the
+# middle of its pins (the driver's input pin counted once), legalized with
+# every other cell locked, and both of the driver's nets routed again; sinks
+# nearer a sibling leaf buffer go to that buffer's net first. The stage
+# measures the pins again on its own extraction and reports them.
+#
+# Not yet part of the finish (flow/route_top.mk). On the fourth top route
+# with the ECO of commit 8487e29, this version brought every pin it watched
+# under 35 ps at TT (the six FIFO flops 65.2 to 28.7 ps at most), but leaf
+# 43 of the register tree, which took three far u_cfg_regs flops, was routed
+# again with 79.2 ps on two of its own; the first version, without sibling
+# nets, left the FIFO entry's near pair at 90.6 ps (runs/top_route_6.rst).
+set slew_guard 56.0
+
+set macro_libs [lmap master {fakeregfile_128x64 fakeram_256x64} {
+  string cat $kit_lib_dir/$master.lib
+}]
+read_kit_liberty {typical} $macro_libs
+read_liberty -corner typical $::env(CHANNEL_VIEWS)/lrb_channel_typical.lib
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+apply_dont_use $::env(DONT_USE)
+set_kit_parasitics M7
+read_spef $::env(SPEF)
+set block [ord::get_db_block]
+set reports [file dirname $::env(RESULT)]
+
+# {pin slew} of every flop and RAM clock pin of the top, at TT.
+proc clock_pin_slews {} {
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "lrb_channel"} {
+      continue
+    }
+    lappend found [list $pin [get_property $pin slew_max]]
+  }
+  return $found
+}
+
+proc report_slews {stage slews} {
+  set count 0
+  set worst 0.0
+  foreach entry $slews {
+    set worst [expr {max($worst, [lindex $entry 1])}]
+    if {[lindex $entry 1] > 60.0} {
+      incr count
+    }
+  }
+  puts [format "SLEW %s: %d clock pins, worst %.1f ps at TT, %d over 60 ps" $stage \
+    [llength $slews] $worst $count]
+}
+
+set slews [clock_pin_slews]
+report_slews routed $slews
+
+# LEAF NETS TO MOVE
+set moves {}
+set watched {}
+foreach entry $slews {
+  lassign $entry pin slew
+  if {$slew <= $slew_guard} {
+    continue
+  }
+  lappend watched $pin
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "clock pin [get_full_name $pin]: no single driver on its net"
+  }
+  set cell [get_cells -of_objects $driver]
+  puts [format "SLEW %s %.1f ps, driven by %s (%s)" [get_full_name $pin] $slew \
+    [get_full_name $cell] [get_property $cell ref_name]]
+  if {![string match BUF* [get_property $cell ref_name]]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  dict set moves [$inst getName] $inst
+}
+puts "SLEW leaf buffers to move: [dict size $moves]"
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+set touched {}
+
+# SINKS NEARER A SIBLING LEAF
+# A leaf net can hold two groups of flops far apart: moved to the middle of
+# all its pins, the first version of this stage left the near pair of the
+# FIFO entry above 25 um from the buffer, and its routed wire read 90.6 ps
+# at TT. A sink nearer a sibling leaf buffer (one driven from the same net)
+# than half its distance to the middle of its own net's sinks, where that
+# is over far_sink, goes to that sibling's net first, the farthest first and
+# never more than half of a net's sinks; the sibling buffer stays where it
+# is, and its net is routed again. (A first try that took any nearer
+# buffer of the parent net moved a flop onto the parent net itself, and
+# emptied one leaf net.)
+set far_sink [ord::microns_to_dbu 15.0]
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list $x $y
+}
+proc distance {a b} {
+  expr {round(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]))}
+}
+dict for {name inst} $moves {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set siblings {}
+  foreach load [$input getITerms] {
+    set other [$load getInst]
+    if {![$load isOutputSignal] && $other ne $inst && ![dict exists $moves [$other getName]]
+        && [string match BUF* [[$other getMaster] getName]]} {
+      lappend siblings $other
+    }
+  }
+  set sinks [lmap iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} { continue } else { set iterm }
+  }]
+  set xs [lmap iterm $sinks { lindex [pin_xy $iterm] 0 }]
+  set ys [lmap iterm $sinks { lindex [pin_xy $iterm] 1 }]
+  set middle [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+  set ranked [lsort -integer -decreasing -index 1 [lmap iterm $sinks {
+    list $iterm [distance [pin_xy $iterm] $middle]
+  }]]
+  set left [llength $sinks]
+  foreach entry $ranked {
+    lassign $entry iterm own
+    if {$own <= $far_sink || 2 * ($left - 1) < [llength $sinks]} {
+      break
+    }
+    set best ""
+    set best_distance [expr {$own / 2}]
+    foreach other $siblings {
+      set there [distance [pin_xy $iterm] [pin_xy [$other findITerm Y]]]
+      if {$there < $best_distance} {
+        set best $other
+        set best_distance $there
+      }
+    }
+    if {$best ne ""} {
+      incr left -1
+      set net [[$best findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $net
+      dict set touched [$net getName] $net
+      puts [format "SLEW sink %s/%s to %s: %.1f um from it, %.1f um from its own sinks' middle" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
+        [ord::dbu_to_microns $best_distance] [ord::dbu_to_microns $own]]
+    }
+  }
+}
+
+# LEAF BUFFERS TO THE MIDDLE OF THEIR PINS
+dict for {name inst} $moves {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    dict set touched [$net getName] $net
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load getInst] ne $inst} {
+          lassign [$load getAvgXY] found x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          lassign [$load getAvgXY] found x y
+        }
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set box [$inst getBBox]
+  set old [list [$box xMin] [$box yMin]]
+  $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  puts [format "SLEW moved %s from %.2f %.2f toward %.2f %.2f (%d pins)" $name \
+    [ord::dbu_to_microns [lindex $old 0]] [ord::dbu_to_microns [lindex $old 1]] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $xs]]
+}
+
+# Every other cell stays where it is.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moves [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict get $before $name] ne $now} {
+    puts "SLEW placed [$inst getName] at [lmap v [$inst getLocation] {ord::dbu_to_microns $v}]"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+puts "SLEW nets rerouted: [dict size $touched]"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_slew.rpt
+global_connect
+detailed_route \
+  -output_drc $reports/eco_slew_drc.rpt \
+  -or_seed 7 \
+  -verbose 1
+set open_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets] > 0} {
+  error "the stage left [llength $open_nets] nets unrouted: [lrange $open_nets 0 9]"
+}
+design_is_routed -verbose
+write_db $::env(RESULT)
+
+# SLEW ON EXTRACTED WIRES
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $reports/eco_slew.spef
+read_spef $reports/eco_slew.spef
+report_slews rerouted [clock_pin_slews]
+foreach pin $watched {
+  puts [format "SLEW after %s %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+}
