@@ -59,11 +59,10 @@ final-lrb_top: $(TOP_DIR)/final/final.odb
 
 # CLOCK-PIN SLEW (NOT YET PART OF THE FINISH)
 # A stage of its own on the ECO's routed database: leaf buffers of clock
-# pins near the 60 ps limit at TT move to the middle of their pins. Its
-# second version brought the six FIFO flops from 65.2 to 28.7 ps at TT, but
-# a sibling leaf net that took three far flops came back from routing with
-# 79.2 ps on two others (runs/top_route_6.rst), so the finish still reads
-# the ECO's database.
+# pins over the 60 ps limit at TT move to the middle of their pins. Run by
+# itself on the current ECO's database it left no top clock pin over 60 ps
+# (worst 59.7, runs/top_route_6.rst), but that layout has not been through
+# sign-off, so the finish still reads the ECO's database.
 eco-slew-lrb_top: $(TOP_DIR)/route/eco_slew.odb
 
 $(TOP_DIR)/route/eco_slew.digest: $(TOP_DIR)/route/eco.odb $(TOP_SDC) $(CELL_LIST) \

@@ -138,7 +138,7 @@ Clock-pin slew stage (not kept)
 
 ``flow/lrb_top/eco_slew.tcl``, a stage on the ECO's routed database
 (``make eco-slew-lrb_top``), read at TT on its own extraction. It takes
-every leaf net with a flop clock pin over 56 ps at TT: 4 nets (the FIFO
+every leaf net with a flop clock pin over its guard at TT; at 56 ps, 4 nets (the FIFO
 entry with the six pins over 60 ps, two more FIFO entries at 56 to 59 ps, and
 a ``u_cfg_regs`` leaf at 57.5 ps). The FIFO entry's leaf buffer stood at
 (288.7, 181.4) um with its eight flops at x 284 to 318 um, y 168 to 175 um;
@@ -163,10 +163,19 @@ its net climbed to M6 at y 202 um and came back down through 18 um of M3.
      - 11 to 34.9 ps
      - worst 79.2 ps, 2 over 60: two flops of register-tree leaf 43, which
        took the three ``u_cfg_regs`` flops and was routed again
+   * - 3
+     - as version 2 with the guard at the 60 ps limit: only the FIFO entry's
+       net (its near pair to the sibling leaf, the buffer to the other six;
+       3 nets), 8 threads
+     - 8.7 to 9.2 ps
+     - worst 59.7 ps, none over 60
 
-Each run's detailed routing ended with 0 violations after 7 passes (45 to 55
-minutes at 4 threads, most of it the router's first two passes over the
-whole top). Neither layout is kept: the finish still reads the ECO's
-database. Next: take only nets over the 60 ps limit (the FIFO entry alone
-was brought from 65.2 to 28.7 ps by both versions), and read the slew on
-every net the stage routes again before keeping it.
+Each run's detailed routing ended with 0 violations, after 7 passes for
+versions 1 and 2 (45 to 55 minutes at 4 threads, most of it the router's
+first two passes over the whole top) and 6 for version 3 (30 minutes at 8
+threads). The figures are the stage's own, on its own extraction at TT,
+which read the routed database's 65.2 ps as sign-off did (65.221). No
+version's layout has been through sign-off or the project's checks, so the
+finish still reads the ECO's database and the sign-off figures above stand.
+Next: finish version 3 at the make default of 4 threads and sign it off;
+its worst pin, 59.7 ps, leaves no margin.

@@ -16,12 +16,14 @@ read_db $::env(SOURCE)
 # measures the pins again on its own extraction and reports them.
 #
 # Not yet part of the finish (flow/route_top.mk). On the fourth top route
-# with the ECO of commit 8487e29, this version brought every pin it watched
-# under 35 ps at TT (the six FIFO flops 65.2 to 28.7 ps at most), but leaf
-# 43 of the register tree, which took three far u_cfg_regs flops, was routed
-# again with 79.2 ps on two of its own; the first version, without sibling
-# nets, left the FIFO entry's near pair at 90.6 ps (runs/top_route_6.rst).
-set slew_guard 56.0
+# with the ECO of commit 8487e29 (runs/top_route_6.rst): with a guard of
+# 56 ps, four nets were taken and another clock net came back over the
+# limit (90.6 ps without the sibling step, 79.2 ps with it, on a
+# register-tree leaf that took three far flops). With the guard at the
+# limit, only the FIFO entry's net was taken: its flops read 9.2 ps at
+# most, and no top clock pin over 60 ps (worst 59.7), at 8 threads; that
+# layout has not been through sign-off.
+set slew_guard 60.0
 
 set macro_libs [lmap master {fakeregfile_128x64 fakeram_256x64} {
   string cat $kit_lib_dir/$master.lib

@@ -98,10 +98,12 @@ Open, each with its figure in `signoff/pending` and the records in `runs/`:
   other six. Splitting that leaf net in the ECO routed it again with a
   detour (160 ps; [runs/top_route_5.rst](runs/top_route_5.rst)). A stage
   of its own on the routed database (`make eco-slew-lrb_top`, not yet part
-  of the finish) moved that leaf buffer to its flops and brought them to
-  28.7 ps, but in both of its versions another clock net it routed again
-  came back over the limit (90.6 and 79.2 ps on two pins;
-  [runs/top_route_6.rst](runs/top_route_6.rst)). The third route's 105.3 ps
+  of the finish) moves that leaf buffer to its flops: taking every net
+  over 56 ps, another clock net it routed again came back over the limit
+  (90.6 and 79.2 ps in two versions); taking only nets over 60 ps, it read
+  9.2 ps on those flops and 59.7 ps at worst on the top, by its own
+  extraction at 8 threads. That layout has not been through sign-off
+  ([runs/top_route_6.rst](runs/top_route_6.rst)). The third route's 105.3 ps
   on the ring clock is gone with its long net split at 60 um.
 - The top's timing margins are thin: setup +7.1 ps at SS and hold +4.7 ps
   at FF by sign-off, flat func SS setup +4.2 ps and func FF hold +4.2 ps.
