@@ -174,8 +174,16 @@ Each run's detailed routing ended with 0 violations, after 7 passes for
 versions 1 and 2 (45 to 55 minutes at 4 threads, most of it the router's
 first two passes over the whole top) and 6 for version 3 (30 minutes at 8
 threads). The figures are the stage's own, on its own extraction at TT,
-which read the routed database's 65.2 ps as sign-off did (65.221). No
-version's layout has been through sign-off or the project's checks, so the
-finish still reads the ECO's database and the sign-off figures above stand.
-Next: finish version 3 at the make default of 4 threads and sign it off;
-its worst pin, 59.7 ps, leaves no margin.
+which read the routed database's 65.2 ps as sign-off did (65.221).
+Version 3's database was finished by ``flow/lrb_top/finish.tcl`` run by
+hand and read by ``signoff run --only slack,clocks,electrical`` (not a
+sign-off): clocks had no clock-pin slew over 60 ps at TT in either mode
+(the tool asked for the pending row to go), electrical passed, setup +9.6 ps
+at SS, and hold missed by 0.2 ps at FF on one scan path,
+``u_error_log.gen_fifo[2].u_fifo.gen_entry[0].value[3]`` to ``gen_entry[3]
+.value[3]/SI``: the moved leaf buffer now clocks entry 0's flops earlier.
+No version's layout has been through a whole sign-off or the project's
+checks, so the finish still reads the ECO's database and the figures above
+stand. Next: give the stage a hold check and repair after its routing (as
+the ECO's leftovers step), run it at the make default of 4 threads, wire it
+into the finish and sign it off; its worst pin, 59.7 ps, leaves no margin.

@@ -102,7 +102,10 @@ Open, each with its figure in `signoff/pending` and the records in `runs/`:
   over 56 ps, another clock net it routed again came back over the limit
   (90.6 and 79.2 ps in two versions); taking only nets over 60 ps, it read
   9.2 ps on those flops and 59.7 ps at worst on the top, by its own
-  extraction at 8 threads. That layout has not been through sign-off
+  extraction at 8 threads. Read by a partial signoff run (slack, clocks,
+  electrical; not a sign-off), that layout had no clock-pin slew over the
+  limit, but missed hold at FF by 0.2 ps on one scan path from the moved
+  leaf's flops; it has not been through a whole sign-off
   ([runs/top_route_6.rst](runs/top_route_6.rst)). The third route's 105.3 ps
   on the ring clock is gone with its long net split at 60 um.
 - The top's timing margins are thin: setup +7.1 ps at SS and hold +4.7 ps
