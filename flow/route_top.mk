@@ -1,15 +1,18 @@
 # CLOCK TREE, ROUTING AND FINISHING OF THE TOP
 TOP_ROUTE_THREADS ?= 4
+# The clock-pin slew stages were run and recorded at 8 threads.
+TOP_SLEW_THREADS ?= 8
 TOP_CHANNEL_VIEWS ?= $(CHANNEL_DIR)/abstract
 TOP_CHANNEL_GDS ?= $(CHANNEL_DIR)/final/final.gds
 
-.PHONY: cts-lrb_top groute-lrb_top route-lrb_top eco-lrb_top eco-slew-lrb_top final-lrb_top
+.PHONY: cts-lrb_top groute-lrb_top route-lrb_top eco-lrb_top eco-slew-lrb_top eco-slew-hold-lrb_top \
+  final-lrb_top
 
 # A failed stage leaves no result behind, so the next make runs it again.
 define top_route_stage
 	@echo "$(notdir $(1)) -> $@"
 	@env FLOW_DIR=$(CURDIR)/flow RESULT=$@ CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) $(3) \
-	  $(OPENROAD) -exit -no_init -threads $(TOP_ROUTE_THREADS) $(1) > $(2) 2>&1 \
+	  $(OPENROAD) -exit -no_init -threads $(or $(4),$(TOP_ROUTE_THREADS)) $(1) > $(2) 2>&1 \
 	  || { rm -f $@; tail -30 $(2); exit 1; }
 endef
 
@@ -57,26 +60,34 @@ $(TOP_DIR)/route/eco.odb: $(TOP_DIR)/route/eco.digest
 # The partition's stream is merged into the top's.
 final-lrb_top: $(TOP_DIR)/final/final.odb
 
-# CLOCK-PIN SLEW (NOT YET PART OF THE FINISH)
+# CLOCK-PIN SLEW
 # A stage of its own on the ECO's routed database: leaf buffers of clock
-# pins over the 60 ps limit at TT move to the middle of their pins. Run by
-# itself on the current ECO's database it left no top clock pin over 60 ps
-# (worst 59.7, runs/top_route_6.rst), but that layout has not been through
-# sign-off, so the finish still reads the ECO's database.
+# pins over the 60 ps limit at TT move to the middle of their pins, and the
+# touched nets are routed again (runs/top_route_6.rst). The next stage
+# gives a hold cell to each endpoint that the moved clocks left short of
+# hold at FF, and the finish reads its database.
 eco-slew-lrb_top: $(TOP_DIR)/route/eco_slew.odb
+eco-slew-hold-lrb_top: $(TOP_DIR)/route/eco_slew_hold.odb
 
 $(TOP_DIR)/route/eco_slew.digest: $(TOP_DIR)/route/eco.odb $(TOP_SDC) $(CELL_LIST) \
   $(TOP_CHANNEL_VIEWS)/lrb_channel_typical.lib flow/lrb_top/eco_slew.tcl $(TOP_STAGE_TCL) FORCE
 	$(digest)
 $(TOP_DIR)/route/eco_slew.odb: $(TOP_DIR)/route/eco_slew.digest
-	$(call top_route_stage,flow/lrb_top/eco_slew.tcl,$(@D)/eco_slew.log,SOURCE=$(TOP_DIR)/route/eco.odb SPEF=$(TOP_DIR)/route/eco.spef SDC=$(TOP_SDC) DONT_USE=$(CELL_LIST))
+	$(call top_route_stage,flow/lrb_top/eco_slew.tcl,$(@D)/eco_slew.log,SOURCE=$(TOP_DIR)/route/eco.odb SPEF=$(TOP_DIR)/route/eco.spef SDC=$(TOP_SDC) DONT_USE=$(CELL_LIST),$(TOP_SLEW_THREADS))
+$(TOP_DIR)/route/eco_slew.spef: $(TOP_DIR)/route/eco_slew.odb ;
 
-$(TOP_DIR)/final/final.digest: $(TOP_DIR)/route/eco.odb $(TOP_SDC) $(TOP_VIEW_LIBS) \
+$(TOP_DIR)/route/eco_slew_hold.digest: $(TOP_DIR)/route/eco_slew.odb $(TOP_DIR)/route/eco_slew.spef \
+  $(TOP_SDC) $(CELL_LIST) $(TOP_VIEW_LIBS) flow/lrb_top/eco_slew_hold.tcl $(TOP_STAGE_TCL) FORCE
+	$(digest)
+$(TOP_DIR)/route/eco_slew_hold.odb: $(TOP_DIR)/route/eco_slew_hold.digest
+	$(call top_route_stage,flow/lrb_top/eco_slew_hold.tcl,$(@D)/eco_slew_hold.log,SOURCE=$(TOP_DIR)/route/eco_slew.odb SPEF=$(TOP_DIR)/route/eco_slew.spef SDC=$(TOP_SDC) DONT_USE=$(CELL_LIST),$(TOP_SLEW_THREADS))
+
+$(TOP_DIR)/final/final.digest: $(TOP_DIR)/route/eco_slew_hold.odb $(TOP_SDC) $(TOP_VIEW_LIBS) \
   $(TOP_CHANNEL_VIEWS)/lrb_channel.lef $(TOP_CHANNEL_GDS) \
   flow/lrb_top/finish.tcl flow/common/via_pads.tcl $(TOP_STAGE_TCL) FORCE
 	$(digest)
 $(TOP_DIR)/final/final.odb: $(TOP_DIR)/final/final.digest
-	$(call top_route_stage,flow/lrb_top/finish.tcl,$(@D)/final.log,SOURCE=$(TOP_DIR)/route/eco.odb SDC=$(TOP_SDC) CHANNEL_ABSTRACT=$(TOP_CHANNEL_VIEWS)/lrb_channel.lef CHANNEL_GDS=$(TOP_CHANNEL_GDS))
+	$(call top_route_stage,flow/lrb_top/finish.tcl,$(@D)/final.log,SOURCE=$(TOP_DIR)/route/eco_slew_hold.odb SDC=$(TOP_SDC) CHANNEL_ABSTRACT=$(TOP_CHANNEL_VIEWS)/lrb_channel.lef CHANNEL_GDS=$(TOP_CHANNEL_GDS))
 $(TOP_DIR)/final/final.gds $(TOP_DIR)/final/final.v $(TOP_DIR)/final/final.spef: $(TOP_DIR)/final/final.odb ;
 
 # VIEWS FOR THE CHIP

@@ -15,14 +15,15 @@ read_db $::env(SOURCE)
 # nearer a sibling leaf buffer go to that buffer's net first. The stage
 # measures the pins again on its own extraction and reports them.
 #
-# Not yet part of the finish (flow/route_top.mk). On the fourth top route
-# with the ECO of commit 8487e29 (runs/top_route_6.rst): with a guard of
-# 56 ps, four nets were taken and another clock net came back over the
-# limit (90.6 ps without the sibling step, 79.2 ps with it, on a
-# register-tree leaf that took three far flops). With the guard at the
-# limit, only the FIFO entry's net was taken: its flops read 9.2 ps at
-# most, and no top clock pin over 60 ps (worst 59.7), at 8 threads; that
-# layout has not been through sign-off.
+# On the fourth top route with the ECO of commit 8487e29
+# (runs/top_route_6.rst): with a guard of 56 ps, four nets were taken and
+# another clock net came back over the limit (90.6 ps without the sibling
+# step, 79.2 ps with it, on a register-tree leaf that took three far flops).
+# With the guard at the limit, only the FIFO entry's net was taken: its
+# flops read 9.2 ps at most, and no top clock pin over 60 ps (worst 59.7).
+# Its earlier clock cost one scan path from the moved leaf's flops 0.2 ps of
+# hold at FF by sign-off, so the next stage (eco_slew_hold.tcl) mends hold
+# before the finish.
 set slew_guard 60.0
 
 set macro_libs [lmap master {fakeregfile_128x64 fakeram_256x64} {
