@@ -310,6 +310,17 @@ not the sign-off command's.
      - 0 (sign-off)
      - 22,887 plus four partitions (SLVT 1.6%)
      - flat timing passes (func SS setup +4.2, func FF hold +4.2); skew through the hierarchy 83.0 ps at SS; clock-pin slew 65.2 ps on 6 pins; IR 2.14% by sign-off
+   * - fourth top route, clock-pin slew and hold stages
+     - lrb_top
+     - d4631b4 slew and hold stages and finish on the ECO of 8487e29, fifth partition ECO's views
+     - slew stage (one leaf buffer moved, 3 nets), hold stage (1 hold cell, 6 nets), fill, GDS, views, whole sign-off
+     - +10.0 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 22,888 plus four partitions (SLVT 1.6%)
+     - clock-pin slew 59.7 ps at TT, none over 60; flat timing passes (func SS setup +4.2, func FF hold +4.2); skew through the hierarchy 83.0 ps at SS; IR 2.13%/2.14% by sign-off
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of
@@ -334,4 +345,5 @@ Records:
 * `Fourth route of the top <top_route_4.rst>`_
 * `Clock balance on the routed top <top_route_5.rst>`_
 * `Derated partition views and the top's ECO against them <top_route_6.rst>`_
+* `Clock-pin slew and hold stages in the top's finish <top_route_7.rst>`_
 * Worst paths at placement: ``lrb_channel_place_paths.txt``, ``lrb_top_place_paths.txt``; the top's routed worst paths: ``lrb_top_route_paths.txt``

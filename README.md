@@ -29,11 +29,13 @@ stage and finish of commit 8487e29 with the fifth partition ECO's stream and
 its views as that commit writes them (input checks derated): the clock tree
 balanced on the routed wires with the top's registers' mean on the
 partitions', hold cells shortened or removed where setup was short, hold
-repaired. Both are judged by whole `signoff run`s, and every project check
-in the table ran on these two layouts
+repaired; then through the clock-pin slew and hold stages and the finish of
+commit d4631b4. Both are judged by whole `signoff run`s, and every project
+check in the table ran on these two layouts
 ([runs/partition_route_4.rst](runs/partition_route_4.rst),
 [runs/top_route_4.rst](runs/top_route_4.rst),
-[runs/top_route_6.rst](runs/top_route_6.rst)).
+[runs/top_route_6.rst](runs/top_route_6.rst),
+[runs/top_route_7.rst](runs/top_route_7.rst)).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,16 +45,16 @@ in the table ran on these two layouts
 | bench, both levels | every run passes | 11 of 11 runs at each level | whole runs |
 | coverage | 90% lines and branches | 100% / 100% (partition), 99.5% / 99.5% (top) | whole runs |
 | mutants | 85% and 70% | 93.3% / 100% (partition), 93.3% / 95% (top) | whole runs |
-| setup at SS, 943 ps | met | +4.1 ps (partition), +7.1 ps (top, partitions by their views) | whole runs |
-| hold at FF | met | +3.6 ps (partition), +4.7 ps (top) | whole runs |
+| setup at SS, 943 ps | met | +4.1 ps (partition), +10.0 ps (top, partitions by their views) | whole runs |
+| hold at FF | met | +3.6 ps (partition), +4.0 ps (top) | whole runs |
 | flat timing, both levels, func and shift at SS and FF | met | pass in all four: func SS setup +4.2 ps, hold +19.8 ps; func FF hold +4.2 ps | `check-flat-timing` |
-| insertion through the hierarchy | 600 ps | 383.1 to 466.1 ps at SS, 243.8 to 320.7 ps at FF | `check-clock-hierarchy` |
-| skew through the hierarchy | 100 ps | 83.0 ps at SS, 76.9 ps at FF, 62.6 ps at TT, both modes | `check-clock-hierarchy` |
+| insertion through the hierarchy | 600 ps | 383.1 to 466.1 ps at SS, 243.9 to 320.7 ps at FF | `check-clock-hierarchy` |
+| skew through the hierarchy | 100 ps | 83.0 ps at SS, 76.8 ps at FF, 62.6 ps at TT, both modes | `check-clock-hierarchy` |
 | port skew, partition | 47 ps | 41.9 ps | partition whole run |
-| clock-pin slew at TT | 60 ps | 23.1 ps (partition), 65.2 ps on 6 of 2,189 top flop pins (top, open) | whole runs |
+| clock-pin slew at TT | 60 ps | 23.1 ps (partition), 59.7 ps (top, 0 of 2,189 flop pins over) | whole runs |
 | slew, capacitance, fanout | Liberty's and the SDC's | met (partition, top) | whole runs |
-| IR drop | 0.4% partition, 1.6% top | 0.387% partition; top 2.14% by sign-off (open, tool limit), 1.04% with partition power spread (fourth route's grid, which no ECO changes) | whole runs, `check-ir-spread` |
-| DRC | no new rule | 0 on 52 of 256 windows (partition), 0 (258 rules) on the top | whole runs |
+| IR drop | 0.4% partition, 1.6% top | 0.387% partition; top 2.14% by sign-off (open, tool limit), 1.04% with partition power spread (fourth route's grid, which no later stage changes) | whole runs, `check-ir-spread` |
+| DRC | no new rule | 0 on 52 of 256 windows (partition), 0 on 278 of 1,386 windows (258 rules) on the top | whole runs |
 | LVS | clean | clean (partition), clean (top) | whole runs |
 | scan shift, every chain | passes | 8 of 8 (partition), 35 of 35 (top) | `check-scan-shift-*` |
 | off-list cells | 0 | 0 at both levels, routed | `audit-routed` |
@@ -61,7 +63,7 @@ in the table ran on these two layouts
 | channels between partitions | 12 um | 10.8 um | `check-floorplan-routed` |
 | partition instances | about 26,000 | 47,829 routed (open) | partition whole run |
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: 27 pass | partition whole run |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 27 pass; ir (tool limit) and clocks (clock-pin slew at TT) open in signoff/pending | top whole run |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 pass; ir (tool limit) open in signoff/pending | top whole run |
 
 ## Closed and open
 
@@ -82,33 +84,26 @@ registers with the partitions' so that the port budgets count from the same
 mean arrival in the top's sign-off and in flat timing
 ([runs/top_route_6.rst](runs/top_route_6.rst)).
 
-Open, each with its figure in `signoff/pending` and the records in `runs/`:
+Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
 
 - The top's IR drop by sign-off: the analysis puts each partition's power on
   one point of each M6 supply strap, on the partition's centre line, and
   reads 2.14%; with the same power spread over the partition the grid reads
   1.04% ([runs/top_ir_1.rst](runs/top_ir_1.rst)). `check-ir-spread`
   stands in, and the item stays open as a tool limit (signoff 1.6d read the
-  third route's 2.19% and 2.20% again).
-- The top's clock-pin slew: 65.2 ps at TT on 6 of 2,189 flop clock pins
-  (limit 60), six flops of one `u_error_log` FIFO entry. Their leaf buffer
-  stands 10 um above them at one end of the group, and the routed net
-  climbs to M6 and comes back down through 18 um of M3 (about 100 um of
-  wire for flops 34 um apart); the net also holds two flops 22 um from the
-  other six. Splitting that leaf net in the ECO routed it again with a
-  detour (160 ps; [runs/top_route_5.rst](runs/top_route_5.rst)). A stage
-  of its own on the routed database (`make eco-slew-lrb_top`, not yet part
-  of the finish) moves that leaf buffer to its flops: taking every net
-  over 56 ps, another clock net it routed again came back over the limit
-  (90.6 and 79.2 ps in two versions); taking only nets over 60 ps, it read
-  9.2 ps on those flops and 59.7 ps at worst on the top, by its own
-  extraction at 8 threads. Read by a partial signoff run (slack, clocks,
-  electrical; not a sign-off), that layout had no clock-pin slew over the
-  limit, but missed hold at FF by 0.2 ps on one scan path from the moved
-  leaf's flops; it has not been through a whole sign-off
-  ([runs/top_route_6.rst](runs/top_route_6.rst)). The third route's 105.3 ps
-  on the ring clock is gone with its long net split at 60 um.
-- The top's timing margins are thin: setup +7.1 ps at SS and hold +4.7 ps
+  third route's 2.19% and 2.20% again, and 2.13% and 2.14% on the current
+  layout, tried again in its whole run).
+- The top's clock-pin slew passes with no margin: 59.7 ps at TT against 60
+  on one flop of an untouched FIFO entry. The six pins of another entry that
+  read 65.2 ps after the ECO are at 8.7 to 9.2 ps: a stage on the routed
+  database (`make eco-slew-lrb_top`, now part of the finish) moved their
+  leaf buffer to them and handed two far flops to a sibling leaf, and the
+  next stage (`make eco-slew-hold-lrb_top`) put one hold cell on the scan
+  path that the earlier clock left 0.2 ps short at FF
+  ([runs/top_route_6.rst](runs/top_route_6.rst),
+  [runs/top_route_7.rst](runs/top_route_7.rst)). The stage's guard is the
+  limit itself; a guard under it rerouted another clock net over the limit.
+- The top's timing margins are thin: setup +10.0 ps at SS and hold +4.0 ps
   at FF by sign-off, flat func SS setup +4.2 ps and func FF hold +4.2 ps.
 - `make signoff` from a clean checkout of commit cf06245 (outside CI, empty
   HOME) rebuilt the partition from RTL to GDS and views with exactly its
@@ -164,7 +159,9 @@ Python 3; `make model` also needs Debian's `rumur`.
     make route-lrb_channel eco-lrb_channel final-lrb_channel views-lrb_channel
                         clock tree, routing, ECO, GDS and views of the partition
     make final-lrb_top views-lrb_top
-                        the top, placed against the routed partition's views
+                        the top, placed against the routed partition's views:
+                        clock tree, routing, ECO, clock-pin slew and hold
+                        stages, GDS and views
     make signoff        both levels from the netlists to GDS, the sign-off command
                         at each level, the project's own checks and the hand-off
                         set; hours, outside CI
