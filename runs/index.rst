@@ -321,6 +321,28 @@ not the sign-off command's.
      - 0 (sign-off)
      - 22,888 plus four partitions (SLVT 1.6%)
      - clock-pin slew 59.7 ps at TT, none over 60; flat timing passes (func SS setup +4.2, func FF hold +4.2); skew through the hierarchy 83.0 ps at SS; IR 2.13%/2.14% by sign-off
+   * - clean rebuild, ``make signoff``
+     - lrb_channel
+     - d4631b4, clean checkout
+     - RTL to GDS, views, whole sign-off (SIGNOFF PASS, 28 checks, record matched)
+     - +4.1 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 0
+     - 47,829
+     - netlist, views and parasitics identical to the sixth route's fifth ECO
+   * - clean rebuild, ``make signoff``
+     - lrb_top
+     - d4631b4, clean checkout, top stages at 8 threads
+     - RTL to GDS against the derated views, ECO, slew and hold stages, views, whole sign-off (SIGNOFF FAIL)
+     - +5.9 (sign-off)
+     - 0
+     - -3.2 (sign-off, 3 input endpoints)
+     - 0
+     - 0 (sign-off)
+     - 21,863 plus four partitions (SLVT 1.6%)
+     - electrical: 389.5 ps of slew at SS on 4 pins; clock-pin slew passes; every project check passes (flat func FF hold +0.9)
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of
@@ -346,4 +368,5 @@ Records:
 * `Clock balance on the routed top <top_route_5.rst>`_
 * `Derated partition views and the top's ECO against them <top_route_6.rst>`_
 * `Clock-pin slew and hold stages in the top's finish <top_route_7.rst>`_
+* `Clean rebuild of commit d4631b4 by make signoff <clean_rebuild_1.rst>`_
 * Worst paths at placement: ``lrb_channel_place_paths.txt``, ``lrb_top_place_paths.txt``; the top's routed worst paths: ``lrb_top_route_paths.txt``

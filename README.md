@@ -74,9 +74,10 @@ Closed: the specification and interface ([doc/spec.rst](doc/spec.rst),
 audit, constraints by level and mode, and both levels from synthesis to GDS
 with their views and the hand-off set
 ([doc/integration.rst](doc/integration.rst)). The partition is signed off
-(SIGNOFF PASS, sixth route and fifth ECO); `make signoff` rebuilt the
-partition of commit 2971d2e (its second ECO) from a clean checkout to the
-same figures as that ECO's record. The top's DRC, timing and electrical
+(SIGNOFF PASS, sixth route and fifth ECO); `make signoff` from a clean
+checkout of commit d4631b4 rebuilt it from RTL with the same netlist, views
+and figures (SIGNOFF PASS, its record matched;
+[runs/clean_rebuild_1.rst](runs/clean_rebuild_1.rst)). The top's DRC, timing and electrical
 items pass, and flat timing through the hierarchy passes in both modes at SS
 and FF: the partition views now carry the derated input checks that
 `write_timing_model` leaves out, and the ECO stage aligns the top's
@@ -105,35 +106,26 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
   limit itself; a guard under it rerouted another clock net over the limit.
 - The top's timing margins are thin: setup +10.0 ps at SS and hold +4.0 ps
   at FF by sign-off, flat func SS setup +4.2 ps and func FF hold +4.2 ps.
-- `make signoff` from a clean checkout of commit cf06245 (outside CI, empty
-  HOME) rebuilt the partition from RTL to GDS and views with exactly its
-  record's figures and signed it off (SIGNOFF PASS, 28 checks, setup
-  +4.1 ps, hold +3.6 ps, IR 0.387%); the top's ECO stage then stopped 16
-  minutes into its detailed routing with DRT-1231 (a flop's SE pin beside a
-  new hold cell without an access point), and the run was stopped once the
-  later steps began to rebuild that stage again. The ECO stage now also
-  routes again the signal nets of each changed cell's row neighbours, which
-  the kit notes give as the cure; that guard has since been through a whole
-  stage on the fourth route's database (0 violations, no DRT-1231; commit
-  8487e29). The current commit's `make signoff` from a clean checkout has
-  not been run: it would place, clock and route the top against the
-  derated views, which no top route has yet been. Before that, `make signoff` ran once, on commit 2971d2e
-  (outside CI, with an empty HOME), end to end in 302 minutes, and ended
-  MAKE SIGNOFF FAIL on four steps: both sign-off runs, `check-flat-timing`
-  (func SS setup -5.7 ps) and `check-clock-hierarchy` (126.8 ps at SS);
-  every other step, the bad-input targets among them, passed. It rebuilt the partition from RTL to
-  GDS and views with the same figures as its record (setup +6.5 ps, hold
-  +5.1 ps, the FF slew miss then open); that sign-off step was stopped once
-  by mistake and run again by itself. It rebuilt the top to GDS as well, but
-  not to the third route's figures: the third route had been placed and
-  routed at 6 threads against the first partition ECO's views, while make
-  runs the top at 4 threads against the views it has just built. That top
-  read SIGNOFF FAIL: electrical (357 ps of slew at SS on 21 pins against
-  320), hold -34.5 ps at FF on 551 input endpoints, and the third route's
-  DRC, IR and clock-slew misses. Likewise the fourth top route was placed,
-  clocked and routed against the second partition ECO's views and finished
-  against the fifth's; a clean rebuild of this commit builds it all against
-  the fifth's, and has not been run.
+- A clean rebuild does not yet sign off the top. `make signoff` from a clean
+  checkout of commit d4631b4 (outside CI, empty HOME; the top's stages by
+  `make signoff-lrb_top TOP_ROUTE_THREADS=8`, the other steps by their own
+  targets) rebuilt both levels to GDS, views and the hand-off set and ran
+  every step ([runs/clean_rebuild_1.rst](runs/clean_rebuild_1.rst)). The
+  partition came out identical to its record and signed off. The top,
+  placed, clocked and routed against the derated views for the first time,
+  read SIGNOFF FAIL: hold -3.2 ps at FF on 3 input paths into partition
+  pins (`phy_pc2_rx_valid` into `u_channel1` the worst), slew 389.5 ps at SS
+  on 4 pins (two OAI211xp5, the only drive of that function the cell list
+  keeps, into long wires; limit 320), the clock-slew pending row it still
+  carried, and its record. Every project check passed on it (flat func FF
+  hold +0.9 ps). The landed top figures come from the fourth route's
+  database, which no clean rebuild reproduces. Earlier clean rebuilds
+  (commits 2971d2e and cf06245) are in [runs/index.rst](runs/index.rst).
+- The hold stage after the slew stage leaves input paths into partition
+  pins to sign-off, on the premise that its session reads them about 9 ps
+  worse than sign-off (so on the landed top: -4.1 ps there, +4.0 ps by
+  sign-off). On the clean rebuild it read -4.6 ps where sign-off read
+  -3.2 ps, so the premise does not hold in general; the stage is unchanged.
 - Mutant survivors. Partition draw: the reset values of `accept_tag` bit 2
   and of `log_seq` bit 5, which never reach a port (each register loads at
   the same edge as its valid). Top draw: `state == FREE` bit 2 and
