@@ -2,24 +2,30 @@ source $::env(FLOW_DIR)/common/kit.tcl
 source $::env(FLOW_DIR)/lrb_top/report.tcl
 read_db $::env(SOURCE)
 
-# HOLD AFTER THE CLOCK-PIN SLEW STAGE
+# HOLD AND SLEW AFTER THE CLOCK-PIN SLEW STAGE
 # The slew stage (eco_slew.tcl) moves a leaf clock buffer to its flops, so
 # their clock comes earlier, and hands far flops to a sibling leaf. On the
 # fourth top route with the ECO of commit 8487e29 it left one scan path
 # from the moved leaf's flops short of hold at FF by 0.2 ps by sign-off
 # (u_error_log.gen_fifo[2].u_fifo.gen_entry[0].value[3] QN to
-# gen_entry[3].value[3] SI; runs/top_route_6.rst). Here, on the slew
-# stage's own extraction with SS and FF loaded, each endpoint with less
-# than 0 ps of hold at FF, but for the port paths below, gets a hold cell
-# on its own net, beside its pin, sized from HB1xp67 up: the first size
-# that brings hold at FF to 5 ps while setup keeps setup_target is kept,
+# gen_entry[3].value[3] SI; runs/top_route_6.rst). Here each endpoint that
+# sign-off would read under hold_pick ps of hold at FF gets a hold cell on
+# its own net, beside its pin, sized from HB1xp67 up: the first size that
+# brings hold at FF to hold_target while setup keeps setup_target is kept,
 # else the size with the most margin on both sides.
+# Each net whose slew at SS is over its limit gets a buffer at its driver,
+# which then drives only that buffer: the ECO leaves no step that repairs
+# slew, and on the clean rebuild of commit d4631b4 two OAI211xp5 cells,
+# the one drive of that function the cell list keeps, drove long nets into
+# wire buffers at 389.5 and 364.9 ps at SS against 320 (runs/clean_rebuild_1.rst).
 # The cells are legalized with every other cell locked, their nets and the
 # signal nets of their row neighbours are routed again (the ECO stage's
 # guard against DRT-1231), and the stage reads timing on its own
-# extraction. With no endpoint short, the database is written unchanged.
+# extraction. With nothing to mend, the database is written unchanged.
 set setup_target 20.0
 set hold_target 5.0
+set hold_pick 1.0
+set slew_buffer BUFx4f_ASAP7_75t_R
 
 set macro_libs [lmap master {fakeregfile_128x64 fakeram_256x64} {
   string cat $kit_lib_dir/$master.lib
@@ -36,37 +42,184 @@ read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 apply_dont_use $::env(DONT_USE)
 set_kit_parasitics M7
+set block [ord::get_db_block]
+set reports [file dirname $::env(RESULT)]
+
+# EXTRACTION AS SIGN-OFF READS IT
+# The kit's technology LEF gives the cut layers no resistance, so the
+# flow's extraction counts none; sign-off extracts with the kit's via
+# resistances (its layout help: as for the drop analysis). They are set
+# from the kit's RC file for this stage's own extraction at its end, after
+# the database is written, and put back. The choices below read the slew
+# stage's extraction: an extraction in this session ahead of the detailed
+# route left that route with over a million violations in its first
+# iteration (against 144 without), so none is made there.
+set cut_ohms {}
+set rc_file [open $platform_dir/setRC.tcl]
+foreach line [split [read $rc_file] \n] {
+  if {[regexp {^set_layer_rc -via (V[0-9]+) -resistance (\S+)$} $line -> layer kilo_ohms]} {
+    dict set cut_ohms $layer [expr {$kilo_ohms * 1000.0}]
+  } elseif {[string match "*-via*" $line]} {
+    error "unread via line in the kit's RC file: $line"
+  }
+}
+close $rc_file
+if {[dict size $cut_ohms] == 0} {
+  error "no via resistance in the kit's RC file"
+}
+set cut_ohms_read {}
+dict for {layer ohms} $cut_ohms {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  if {$tech_layer eq "NULL"} {
+    error "no cut layer $layer in the technology"
+  }
+  dict set cut_ohms_read $layer [$tech_layer getResistance]
+}
+proc set_cut_resistances {values} {
+  dict for {layer ohms} $values {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+proc extract_to {spef} {
+  global platform_dir cut_ohms cut_ohms_read
+  set_cut_resistances $cut_ohms
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set_cut_resistances $cut_ohms_read
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)
 }
-set block [ord::get_db_block]
-set reports [file dirname $::env(RESULT)]
 report_top_stage eco_slew
 
-# The endpoints are read before any change: a path end is gone once the
-# netlist changes. A path from a top input port to a partition's input pin
-# is left to sign-off: the slew stage moves neither its launch (the port's
-# budget) nor its capture clock (the partition's clock pin, on the trunk),
-# and this session reads such paths about 9 ps worse than sign-off (on
-# the slew stage's database of runs/top_route_6.rst: -4.1 ps on
-# ctl_pc0_cpl_ready into u_channel2, where a partial signoff run read no
-# hold miss but the scan path's -0.2, which this session reads alike).
-set short_pins {}
-foreach end [find_timing_paths -path_delay min -group_path_count 100 \
-  -endpoint_path_count 1 -slack_max 0.0] {
-  set pin [get_property $end endpoint]
-  set start [get_property $end startpoint]
-  set slack [get_property $end slack]
-  if {[$start is_top_level_port] && ![$pin is_top_level_port]
-      && [get_property [get_cells -of_objects $pin] ref_name] eq "lrb_channel"} {
-    puts [format "SLEW HOLD left to sign-off: %s from port %s, %.1f ps at FF here" \
-      [get_full_name $pin] [get_full_name $start] $slack]
-    continue
+# PORT BUDGETS AS SIGN-OFF READS THEM
+# The SDC counts port delays from the register nearest the mean clock
+# arrival at every corner loaded. Sign-off loads one corner a session, so
+# its reference register is the one nearest that corner's mean, and its
+# port paths start earlier or later than this session's by the difference
+# of the two registers' clock arrivals: 7.7 ps later at FF on the landed
+# top, where this session read -4.1 ps of hold on ctl_pc4_cpl_ready into
+# u_channel2 and sign-off +4.0 (runs/top_route_7.rst), and 1.5 ps on the
+# clean rebuild (-4.6 here, -3.2 by sign-off). The shift is measured here
+# with the SDC helper's own arrival measure and applied to every path that
+# starts at a port.
+proc reference_shift {clock corner side} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set ours [array names ::clock_arrival::chosen $name,*]
+  if {[llength $ours] != 1} {
+    error "no single reference register for $name in this session: $ours"
   }
-  lappend short_pins $pin
+  set ours [set ::clock_arrival::chosen([lindex $ours 0])]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner]} continue
+    set off [expr {abs([dict get $rising $name $corner] - [dict get $means $corner])}]
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  set theirs [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  set times {}
+  foreach pin [list $ours $theirs] {
+    set edges [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side]
+    set key [list $name $corner rise]
+    if {![dict exists $edges $key]} {
+      error "no $side arrival of $name at [get_full_name $pin] at $corner"
+    }
+    lappend times [sta::time_sta_ui [dict get $edges $key]]
+  }
+  set shift [expr {[lindex $times 1] - [lindex $times 0]}]
+  puts [format "SLEW HOLD port reference of %s at %s (%s): %s here, %s by sign-off, %+.1f ps" \
+    $name $corner $side [get_full_name $ours] [get_full_name $theirs] $shift]
+  return $shift
+}
+set port_shift {}
+foreach clock {clk ring_clk} {
+  foreach corner {slow fast} {
+    foreach side {min max} {
+      dict set port_shift $clock $corner $side [reference_shift $clock $corner $side]
+    }
+  }
+}
+# The worst path of the given side to a pin, hold at FF and setup at SS,
+# with a path from or to a port moved as sign-off reads it: an input's
+# launch comes later by the early (hold) or late (setup) shift; an
+# output's capture by the late (hold) or early (setup) one.
+proc signoff_slack {pin side} {
+  set corner [expr {$side eq "min" ? "fast" : "slow"}]
+  set end [find_timing_paths -to $pin -path_delay $side -corner $corner \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $end] != 1} {
+    error "no $side path to [get_full_name $pin]"
+  }
+  return [end_signoff_slack $end $side]
+}
+proc end_signoff_slack {end side} {
+  global port_shift
+  set corner [expr {$side eq "min" ? "fast" : "slow"}]
+  set other [expr {$side eq "min" ? "max" : "min"}]
+  set slack [get_property $end slack]
+  set start [get_property $end startpoint]
+  set pin [get_property $end endpoint]
+  set launch [get_property $end startpoint_clock]
+  set capture [get_property $end endpoint_clock]
+  if {[$start is_top_level_port] && $launch ni {"" NULL}} {
+    set shift [dict get $port_shift [get_full_name $launch] $corner $side]
+    set slack [expr {$side eq "min" ? $slack + $shift : $slack - $shift}]
+  }
+  if {[$pin is_top_level_port] && $capture ni {"" NULL}} {
+    set shift [dict get $port_shift [get_full_name $capture] $corner $other]
+    set slack [expr {$side eq "min" ? $slack - $shift : $slack + $shift}]
+  }
+  return $slack
+}
+set shift_reach 0.0
+dict for {clock corners} $port_shift {
+  dict for {corner sides} $corners {
+    dict for {side shift} $sides {
+      set shift_reach [expr {max($shift_reach, abs($shift))}]
+    }
+  }
+}
+
+# The endpoints are read before any change: a path end is gone once the
+# netlist changes.
+set short_pins {}
+foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max [expr {$hold_pick + $shift_reach}]] {
+  set pin [get_property $end endpoint]
+  set slack [end_signoff_slack $end min]
+  if {$slack < $hold_pick} {
+    puts [format "SLEW HOLD short: %s from %s, %.1f ps here, %.1f ps as sign-off reads it" \
+      [get_full_name $pin] [get_full_name [get_property $end startpoint]] [get_property $end slack] $slack]
+    lappend short_pins $pin
+  }
 }
 puts "SLEW HOLD endpoints to mend: [llength $short_pins]"
-if {[llength $short_pins] == 0} {
+
+# Nets over their slew limit at SS, by the driver of each.
+set slew_nets {}
+sta::redirect_string_begin
+report_check_types -max_slew -violators -corner slow
+set slew_report [sta::redirect_string_end]
+foreach line [split $slew_report \n] {
+  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin_name limit slew slack]} {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [sta::is_clock [lindex $driver 0]]} {
+      error "SLEW $pin_name: over its limit on a net without one cell driver, or on a clock net"
+    }
+    dict set slew_nets [get_full_name $net] [get_full_name $driver]
+    puts "SLEW over the limit at SS: $pin_name $slew ps (at most $limit), net [get_full_name $net]"
+  } elseif {[string trim $line] ne "" && ![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+)$} [string trim $line]]} {
+    error "unread line in the slew report: $line"
+  }
+}
+puts "SLEW nets to buffer: [dict size $slew_nets]"
+if {[llength $short_pins] == 0 && [dict size $slew_nets] == 0} {
   write_db $::env(RESULT)
   exit
 }
@@ -107,8 +260,8 @@ foreach pin $short_pins {
   if {!$found} {
     error "SLEW HOLD $pin_name: the pin has no shape"
   }
-  set hold_before [get_property $pin slack_min]
-  set setup_before [get_property $pin slack_max]
+  set hold_before [signoff_slack $pin min]
+  set setup_before [signoff_slack $pin max]
   insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
     -buffer_name slew_hold_$added -net_name slew_hold_net_$added \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
@@ -126,8 +279,8 @@ foreach pin $short_pins {
   foreach size {1 2 3 4} {
     set master HB${size}xp67_ASAP7_75t_R
     replace_cell $name $master
-    set setup [get_property $pin slack_max]
-    set hold [get_property $pin slack_min]
+    set setup [signoff_slack $pin max]
+    set hold [signoff_slack $pin min]
     lappend tried [format "%s %.1f/%.1f" $master $setup $hold]
     set score [expr {min($setup - $setup_target, $hold - $hold_target)}]
     if {$best_score eq "" || $score > $best_score} {
@@ -141,10 +294,38 @@ foreach pin $short_pins {
   replace_cell $name $best_master
   lappend mended $pin
   puts [format "SLEW HOLD %s: hold %.1f ps, setup %.1f ps; %s on %s, setup %.1f ps, hold %.1f ps (setup/hold of each size: %s)" \
-    $pin_name $hold_before $setup_before $best_master $name [get_property $pin slack_max] \
-    [get_property $pin slack_min] [join $tried ", "]]
+    $pin_name $hold_before $setup_before $best_master $name [signoff_slack $pin max] \
+    [signoff_slack $pin min] [join $tried ", "]]
 }
 puts "SLEW HOLD cells added: $added"
+
+# BUFFERS AT THE DRIVERS OF NETS OVER THEIR SLEW LIMIT
+# The buffer stands on the driver's pin and takes every load of the net.
+set buffered 0
+dict for {net_name driver_name} $slew_nets {
+  set driver [get_pins $driver_name]
+  set iterm [[sta::sta_to_db_inst [$driver instance]] findITerm [$driver port_name]]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "SLEW $driver_name: the pin has no shape"
+  }
+  set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+  if {[llength [get_ports -quiet -of_objects [get_nets $net_name]]] > 0} {
+    error "SLEW $net_name: the net reaches a port"
+  }
+  set setup_before [get_property $driver slack_max]
+  insert_buffer -buffer_cell $slew_buffer -load_pins $loads \
+    -buffer_name slew_buffer_$buffered -net_name slew_buffer_net_$buffered \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  incr buffered
+  set after_loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+  if {[llength $after_loads] != 1 || [get_property [get_cells -of_objects $after_loads] ref_name] ne $slew_buffer} {
+    error "SLEW $driver_name: the driver does not drive the inserted buffer alone"
+  }
+  puts [format "SLEW %s: %s on %s for %d loads, setup %.1f ps before (wires of the new net not yet extracted)" \
+    $driver_name $slew_buffer [get_full_name [get_cells -of_objects $after_loads]] [llength $loads] $setup_before]
+}
+puts "SLEW buffers added: $buffered"
 
 # Cells left alone are locked while the new ones are legalized.
 set locked {}
@@ -244,14 +425,23 @@ design_is_routed -verbose
 write_db $::env(RESULT)
 
 # TIMING ON EXTRACTED WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $reports/eco_slew_hold.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $reports/eco_slew_hold.spef
-}
+extract_to $reports/eco_slew_hold.spef
 report_top_stage eco_slew_hold
 foreach pin $mended {
-  puts [format "SLEW HOLD after %s: setup %.1f ps, hold %.1f ps" [get_full_name $pin] \
-    [get_property $pin slack_max] [get_property $pin slack_min]]
+  puts [format "SLEW HOLD after %s: setup %.1f ps, hold %.1f ps as sign-off reads them" [get_full_name $pin] \
+    [signoff_slack $pin max] [signoff_slack $pin min]]
 }
+report_check_types -max_slew -violators -corner slow
+foreach side {max min} {
+  set worst ""
+  set corner [expr {$side eq "min" ? "fast" : "slow"}]
+  foreach end [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max [expr {50.0 + $shift_reach}]] {
+    set slack [end_signoff_slack $end $side]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  puts "SLEW HOLD worst $side at $corner as sign-off reads it: $worst"
+}
+
