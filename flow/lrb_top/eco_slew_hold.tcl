@@ -24,7 +24,10 @@ read_db $::env(SOURCE)
 # extraction. With nothing to mend, the database is written unchanged.
 set setup_target 20.0
 set hold_target 5.0
-set hold_pick 1.0
+# Endpoints are picked under the hold target itself: picked under 1 ps, the
+# clean rebuild of commit d7b2a60 read +1.6 ps at FF by sign-off on a FIFO
+# scan path that it had not picked (runs/clean_rebuild_2.rst).
+set hold_pick $hold_target
 set slew_buffer BUFx4f_ASAP7_75t_R
 
 set macro_libs [lmap master {fakeregfile_128x64 fakeram_256x64} {
