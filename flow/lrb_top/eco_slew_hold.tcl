@@ -12,7 +12,8 @@ read_db $::env(SOURCE)
 # sign-off would read under hold_pick ps of hold at FF gets a hold cell on
 # its own net, beside its pin, sized from HB1xp67 up: the first size that
 # brings hold at FF to hold_target while setup keeps setup_target is kept,
-# else the size with the most margin on both sides.
+# else, for an endpoint short of hold, the size with the most margin on
+# both sides; an endpoint that meets hold is left as it was.
 # Each net whose slew at SS is over its limit gets a buffer at its driver,
 # which then drives only that buffer: the ECO leaves no step that repairs
 # slew, and on the clean rebuild of commit d4631b4 two OAI211xp5 cells,
@@ -293,6 +294,23 @@ foreach pin $short_pins {
     if {$hold >= $hold_target && $setup >= $setup_target} {
       break
     }
+  }
+  if {$best_score < 0.0 && $hold_before >= 0.0} {
+    # An endpoint that meets hold keeps its setup: with no size that keeps
+    # setup_target, the cell is taken out and the pin goes back to its net.
+    set new_net [get_nets -of_objects $pin]
+    set old_net [get_nets -of_objects [get_pins $name/A]]
+    disconnect_pin $new_net $pin
+    disconnect_pin $new_net [get_pins $name/Y]
+    disconnect_pin $old_net [get_pins $name/A]
+    delete_instance [get_cells $name]
+    delete_net $new_net
+    connect_pin $old_net $pin
+    incr added -1
+    puts [format "SLEW HOLD %s: hold %.1f ps, setup %.1f ps; left as it was, no size keeps %.0f ps of setup (setup/hold of each size: %s); now setup %.1f ps, hold %.1f ps" \
+      $pin_name $hold_before $setup_before $setup_target [join $tried ", "] \
+      [signoff_slack $pin max] [signoff_slack $pin min]]
+    continue
   }
   replace_cell $name $best_master
   lappend mended $pin
