@@ -63,14 +63,15 @@ Clock
 
 One ``clk`` root feeds the four partitions and the top. The budget is 600 ps of
 insertion to every sink and 100 ps of skew through the hierarchy: 250 ps for
-the top's trunk, 300 ps inside a partition and 50 ps spare. In the fifth
-partition route the insertion from the ``clk`` pin is 245 to 347 ps to the
-flops and 246 to 296 ps to the RAMs at the slow corner; the late end is one
-cluster in the PHY band of pseudo-channel 1, which is still open. The top's
-H-tree reaches the four partition pins at 192 to 208 ps and balances its own
+the top's trunk, 300 ps inside a partition and 50 ps spare. In the sixth
+partition route with its fifth ECO, the partition's slow view gives 192 to
+283 ps from the ``clk`` pin to its sinks. The top's H-tree
+reaches the four partition pins at 203 to 208 ps at SS (the hold stage's report) and balances its own
 flops and RAMs to the latency of the partition's view. Through the hierarchy
-the insertion is 363 to 485 ps at SS and the skew 121.9 ps, against 600 and
-100 (runs/top_route_2.rst).
+the insertion on the landed top is 383.4 to 467.5 ps at SS and the skew
+84.1 ps, against 600 and 100 (``check-clock-hierarchy``,
+runs/clean_rebuild_2.rst; the second top route read 363 to 485 ps and
+121.9 ps, runs/top_route_2.rst).
 
 ``ring_clk`` (10 ns) is asynchronous to ``clk``. Every crossing goes through a
 two-flop synchronizer or is held stable by a four-phase handshake

@@ -1,6 +1,9 @@
 # CLOCK TREE, ROUTING AND FINISHING OF THE TOP
-TOP_ROUTE_THREADS ?= 4
-# The clock-pin slew stages were run and recorded at 8 threads.
+# A stage repeats exactly only at the thread count that made it. The top's
+# clock tree, routes and ECO of the landed top (the clean rebuild of
+# runs/clean_rebuild_2.rst) ran at 8 threads, as did the clock-pin slew
+# stages; placement keeps PLACE_THREADS.
+TOP_ROUTE_THREADS ?= 8
 TOP_SLEW_THREADS ?= 8
 TOP_CHANNEL_VIEWS ?= $(CHANNEL_DIR)/abstract
 TOP_CHANNEL_GDS ?= $(CHANNEL_DIR)/final/final.gds

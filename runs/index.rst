@@ -343,6 +343,50 @@ not the sign-off command's.
      - 0 (sign-off)
      - 21,863 plus four partitions (SLVT 1.6%)
      - electrical: 389.5 ps of slew at SS on 4 pins; clock-pin slew passes; every project check passes (flat func FF hold +0.9)
+   * - clean rebuild, hold stage reading ports as sign-off (first version, stopped)
+     - lrb_top
+     - hold stage extracting in its own session before the reroute, on d4631b4's clean rebuild and on the landed top
+     - hold stage's detailed route
+     - not reached
+     -
+     -
+     - not read
+     - over 1.09 million in the first iteration; ``checkConnectivity break`` on the rebuild
+     - 
+     - both runs stopped; the stage reads the slew stage's extraction since
+   * - clean rebuild, hold stage of d7b2a60
+     - lrb_top
+     - d7b2a60 hold stage, finish and views on the clean rebuild of d4631b4
+     - hold stage (7 hold cells, 2 slew buffers, 94 nets), fill, GDS, views, whole sign-off (28 pass; record failed, ir open)
+     - +16.7 (sign-off)
+     - 0
+     - +1.6 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 21,869 plus four partitions (SLVT 1.6%)
+     - electrical passes; every project check passes (flat func FF hold +1.6)
+   * - clean rebuild, hold stage of 67e7151 (stopped)
+     - lrb_top
+     - 67e7151 hold stage (picks under 5 ps) on the clean rebuild of d4631b4
+     - hold stage's detailed route
+     - not reached
+     -
+     -
+     - not read
+     - not reached
+     - 
+     - stopped: HB1xp67 on ``u_channel0/ctl_pc0_cpl_ready`` (hold +3.0) read setup 73.8 to 4.8 ps
+   * - clean rebuild, hold stage of f636997 (landed top)
+     - lrb_top
+     - f636997 hold stage, finish and views on the clean rebuild of d4631b4, top stages at 8 threads
+     - hold stage (13 hold cells, 2 slew buffers, 144 nets), fill, GDS, views, whole sign-off with --record (28 pass, ir open)
+     - +17.4 (sign-off)
+     - 0
+     - +2.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 21,875 plus four partitions (SLVT 1.6%)
+     - SIGNOFF OPEN, only the ir tool row; clock-pin slew 48.2 ps at TT; flat timing passes (func SS setup +4.2, func FF hold +4.2); skew through the hierarchy 84.1 ps at SS; IR 2.13%/2.14% by sign-off, 1.04% spread
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of
@@ -369,4 +413,5 @@ Records:
 * `Derated partition views and the top's ECO against them <top_route_6.rst>`_
 * `Clock-pin slew and hold stages in the top's finish <top_route_7.rst>`_
 * `Clean rebuild of commit d4631b4 by make signoff <clean_rebuild_1.rst>`_
+* `Hold stage read as sign-off reads it, and the clean rebuild signed off <clean_rebuild_2.rst>`_
 * Worst paths at placement: ``lrb_channel_place_paths.txt``, ``lrb_top_place_paths.txt``; the top's routed worst paths: ``lrb_top_route_paths.txt``
