@@ -13,7 +13,9 @@ read_db $::env(SOURCE)
 # its own net, beside its pin, sized from HB1xp67 up: the first size that
 # brings hold at FF to hold_target while setup keeps setup_target is kept,
 # else, for an endpoint short of hold, the size with the most margin on
-# both sides; an endpoint that meets hold is left as it was.
+# both sides; for an endpoint that meets hold the cell is taken out, and its
+# driver, where it is a buffer of that pin alone, becomes a hold cell if a
+# size meets both targets; else the endpoint is left as it was.
 # Each net whose slew at SS is over its limit gets a buffer at its driver,
 # which then drives only that buffer: the ECO leaves no step that repairs
 # slew, and on the clean rebuild of commit d4631b4 two OAI211xp5 cells,
@@ -307,9 +309,46 @@ foreach pin $short_pins {
     delete_net $new_net
     connect_pin $old_net $pin
     incr added -1
-    puts [format "SLEW HOLD %s: hold %.1f ps, setup %.1f ps; left as it was, no size keeps %.0f ps of setup (setup/hold of each size: %s); now setup %.1f ps, hold %.1f ps" \
+    puts [format "SLEW HOLD %s: hold %.1f ps, setup %.1f ps; no hold cell size keeps %.0f ps of setup (setup/hold of each size: %s); now setup %.1f ps, hold %.1f ps" \
       $pin_name $hold_before $setup_before $setup_target [join $tried ", "] \
       [signoff_slack $pin max] [signoff_slack $pin min]]
+    # Where the pin's driver is a buffer that drives that pin alone (a
+    # port's input buffer), the buffer itself may become a hold cell: on
+    # the clean rebuild, HB1xp67 in place of the BUFx4 of ctl_pc0_cpl_ready
+    # read hold +1.5 to +6.7 ps and setup 78.3 to 47.0 ps, where a hold
+    # cell beside the partition pin read setup 4.8 ps. Each size is no
+    # wider than BUFx4, so the cell stays where it stands.
+    set driver [get_pins -of_objects $old_net -filter "direction == output"]
+    set loads [get_pins -of_objects $old_net -filter "direction == input"]
+    if {[llength $driver] == 1 && [llength $loads] == 1
+        && [regexp {^BUFx[0-9]+f?_ASAP7_75t_[RLS]+$} [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set driver_cell [get_full_name [get_cells -of_objects $driver]]
+      set driver_master [get_property [get_cells -of_objects $driver] ref_name]
+      set swapped ""
+      set swaps {}
+      foreach size {1 2 3 4} {
+        set master HB${size}xp67_ASAP7_75t_R
+        replace_cell $driver_cell $master
+        set setup [signoff_slack $pin max]
+        set hold [signoff_slack $pin min]
+        lappend swaps [format "%s %.1f/%.1f" $master $setup $hold]
+        if {$hold >= $hold_target && $setup >= $setup_target} {
+          set swapped $master
+          break
+        }
+      }
+      if {$swapped eq ""} {
+        replace_cell $driver_cell $driver_master
+        puts "SLEW HOLD $pin_name: left as it was; its driver $driver_cell as a hold cell: [join $swaps {, }]"
+      } else {
+        lappend mended $pin
+        puts [format "SLEW HOLD %s: driver %s from %s to %s, setup %.1f ps, hold %.1f ps (%s)" \
+          $pin_name $driver_cell $driver_master $swapped [signoff_slack $pin max] [signoff_slack $pin min] \
+          [join $swaps ", "]]
+      }
+    } else {
+      puts "SLEW HOLD $pin_name: left as it was; its driver is not a buffer of that pin alone"
+    }
     continue
   }
   replace_cell $name $best_master
@@ -352,7 +391,8 @@ puts "SLEW buffers added: $buffered"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
