@@ -1,5 +1,5 @@
-Hold stage read as sign-off reads it, and the clean rebuild signed off
-======================================================================
+Hold stage read as sign-off reads it: the clean rebuild with only the IR row open
+=================================================================================
 
 Question
 --------
@@ -146,9 +146,10 @@ the hold stage):
    worst setup at SS as sign-off reads it +15.7 ps; worst hold at FF +2.8 ps (ctl_pc0_cpl_ready into u_channel0)
 
 Whole sign-off with ``--record`` (``signoff run signoff/lrb_top.toml -j 8
---out build/signoff/lrb_top --record``, empty HOME): **SIGNOFF OPEN**, 28
+--out build/signoff/lrb_top --record``, empty HOME): SIGNOFF OPEN, 28
 passed; open: ir (the tool row); not applicable: frozen, antenna, rebuilt,
-faults, record (its 17 figures written to ``runs/signoff.csv``).
+faults, record (its 17 figures written to ``runs/signoff.csv``, since
+replaced by run 4's).
 
 .. code-block:: text
 
@@ -178,18 +179,69 @@ the rest one after another, beside the sign-off run), all passed:
                     check-flat-timing-bad, check-clock-hierarchy-bad and
                     check-ir-spread-bad each failed on their bad input, as they should
 
-This layout is the landed top. It rebuilds from committed files: the
+Run 4: commit 0e70f4c
+---------------------
+
+Run 3's hold margin, +2.9 ps, is ``ctl_pc0_cpl_ready`` into ``u_channel0``,
+left as it was. Its driver is the port's input buffer (``input1``, BUFx4),
+which drives that pin alone. In a session of its own on run 3's hold stage
+database, HB1xp67 in that buffer's place read hold +1.5 to +6.7 ps and setup
+78.3 to 47.0 ps (this session's reference; BUFx3 and the LVT BUFx4 read
+hold -4.0 and -2.8 ps). Commit 0e70f4c lets the stage turn such a buffer
+into the hold cell, the first HB size that meets both targets; every HB
+size is no wider than BUFx4, so the cell stays where it stands.
+
+``make final-lrb_top views-lrb_top`` on the clean clone (empty HOME) began
+again at the hold stage:
+
+.. code-block:: text
+
+   the 13 hold cells and 2 slew buffers of run 3, and
+   SLEW HOLD u_channel0/ctl_pc0_cpl_ready: driver input1 from BUFx4_ASAP7_75t_R to HB1xp67_ASAP7_75t_R,
+     setup 46.3 ps, hold 7.5 ps; after routing setup 42.6 ps, hold 8.1 ps
+   150 nets routed again (118 of row neighbours); violations 611, 181, 169, 6, 0
+   worst setup at SS as sign-off reads it +15.7 ps; worst hold at FF +5.2 ps
+     (ctl_pc3_wr_data[230] into u_channel1)
+
+Whole sign-off with ``--record`` (``signoff run signoff/lrb_top.toml -j 8
+--out build/signoff/lrb_top --record``, empty HOME): SIGNOFF OPEN, 28
+passed; open: ir (the tool row); not applicable: frozen, antenna, rebuilt,
+faults, record (its 17 figures written to ``runs/signoff.csv``).
+
+.. code-block:: text
+
+   setup/func/SS    +16.8 ps   scan_in[14] to u_channel1/scan_in[6]
+   hold/func/FF     +5.3 ps    ctl_pc3_wr_data[230] to u_channel1/ctl_pc1_wr_data[230]
+   slew/func/SS     0 pins over; worst 286.2 ps (at most 320)
+   clock-pin slew   48.2 ps at TT (at most 60); 0 of 2,189 pins over
+   port skew        5.7 ps at SS, 7.6 at TT, 11.7 at FF (at most 47.15)
+   drc              pass on 278 of 1,386 windows; lvs, routing, macros, grid, crossings, function checks pass
+   drop/VDD         2.1273 % (at most 1.6)   [open: the tool row]
+   drop/VSS         2.1374 % (at most 1.6)   [open: the tool row]
+   cells 21,875 (945 hold cells, SLVT 1.6%); cell area 2,770.8 um2; wire 441,672 um; 439.4 mW
+
+Project checks on the same layout, by their make targets with an empty HOME
+beside the sign-off run, as for run 3: flat timing (func SS setup +4.2, hold
++19.8; func FF hold +4.2; shift FF hold +4.2 ps), clock hierarchy (the same
+figures as run 3: the stage touches no clock net), scan shift 35 of 35
+chains, cell audit (SLVT 1.6%), floorplan and the hand-off set passed, and
+every bad-input target saw its check fail on the bad input. ``check-ir-spread`` failed once, as it should on an
+unparsed line: it read sign-off's instance power file while that run was
+still writing it (``unparsed line ... FILLER_722_1832 FILLER_ASAP7_75t_R
+0.0 0.``); run again after the run's power check had ended, it passed
+(1.04% VDD, 1.02% VSS).
+
+Run 4's layout is the landed top. It rebuilds from committed files: the
 partition and every top stage before the hold stage come from ``make
 signoff`` on a clean checkout of commit d4631b4 (`Clean rebuild of commit
 d4631b4 by make signoff <clean_rebuild_1.rst>`_), whose inputs the later
 commits leave unchanged, and make built the hold stage, finish and views
-again at commit f636997. The top's clock tree, routes and ECO ran at 8
+again at commit 0e70f4c. The top's clock tree, routes and ECO ran at 8
 threads, which is now the default of ``TOP_ROUTE_THREADS``. A whole ``make
 signoff`` from a clean checkout of the last commit has not been run (4 h 47
 min last time).
 
 Open after these runs:
 
-* Hold at FF is +2.9 ps, on the one input path that the stage leaves as it
-  was because a hold cell would take its setup under 20 ps.
+* The top's hold margin at FF is +5.3 ps by sign-off, setup +16.8 ps at SS.
 * The top's IR drop by sign-off: the tool row of ``signoff/pending``.

@@ -376,7 +376,7 @@ not the sign-off command's.
      - not reached
      - 
      - stopped: HB1xp67 on ``u_channel0/ctl_pc0_cpl_ready`` (hold +3.0) read setup 73.8 to 4.8 ps
-   * - clean rebuild, hold stage of f636997 (landed top)
+   * - clean rebuild, hold stage of f636997
      - lrb_top
      - f636997 hold stage, finish and views on the clean rebuild of d4631b4, top stages at 8 threads
      - hold stage (13 hold cells, 2 slew buffers, 144 nets), fill, GDS, views, whole sign-off with --record (28 pass, ir open)
@@ -386,6 +386,17 @@ not the sign-off command's.
      - 0
      - 0 (sign-off)
      - 21,875 plus four partitions (SLVT 1.6%)
+     - SIGNOFF OPEN, only the ir tool row; clock-pin slew 48.2 ps at TT; flat timing passes (func SS setup +4.2, func FF hold +4.2); skew through the hierarchy 84.1 ps at SS; IR 2.13%/2.14% by sign-off, 1.04% spread
+   * - clean rebuild, hold stage of 0e70f4c (landed top)
+     - lrb_top
+     - 0e70f4c hold stage, finish and views on the clean rebuild of d4631b4, top stages at 8 threads
+     - hold stage (13 hold cells, one port buffer made HB1xp67, 2 slew buffers, 150 nets), fill, GDS, views, whole sign-off with --record (28 pass, ir open)
+     - +16.8 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 21,875 plus four partitions (945 hold cells, SLVT 1.6%)
      - SIGNOFF OPEN, only the ir tool row; clock-pin slew 48.2 ps at TT; flat timing passes (func SS setup +4.2, func FF hold +4.2); skew through the hierarchy 84.1 ps at SS; IR 2.13%/2.14% by sign-off, 1.04% spread
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
@@ -413,5 +424,5 @@ Records:
 * `Derated partition views and the top's ECO against them <top_route_6.rst>`_
 * `Clock-pin slew and hold stages in the top's finish <top_route_7.rst>`_
 * `Clean rebuild of commit d4631b4 by make signoff <clean_rebuild_1.rst>`_
-* `Hold stage read as sign-off reads it, and the clean rebuild signed off <clean_rebuild_2.rst>`_
+* `Hold stage read as sign-off reads it: the clean rebuild with only the IR row open <clean_rebuild_2.rst>`_
 * Worst paths at placement: ``lrb_channel_place_paths.txt``, ``lrb_top_place_paths.txt``; the top's routed worst paths: ``lrb_top_route_paths.txt``

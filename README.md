@@ -28,7 +28,7 @@ Partition figures are from the sixth route with its fifth ECO (scripts of
 netlist and views (and in parasitics but for their date line). Top figures are from the clean rebuild: `make
 signoff` from a clean checkout of commit d4631b4 placed, clocked and routed
 the top against the partition's derated views, and make built its hold
-stage, finish and views again at commit f636997, whose hold stage reads
+stage, finish and views again at commit 0e70f4c, whose hold stage reads
 hold as sign-off does and repairs slew (make kept every earlier stage, whose
 inputs no later commit changed). Both are judged by whole `signoff run`s,
 and every project check in the table ran on these two layouts
@@ -46,8 +46,8 @@ top (fourth top route, commit 9e88da2) is in
 | bench, both levels | every run passes | 11 of 11 runs at each level | whole runs |
 | coverage | 90% lines and branches | 100% / 100% (partition), 99.5% / 99.5% (top) | whole runs |
 | mutants | 85% and 70% | 93.3% / 100% (partition), 93.3% / 95% (top) | whole runs |
-| setup at SS, 943 ps | met | +4.1 ps (partition), +17.4 ps (top, partitions by their views) | whole runs |
-| hold at FF | met | +3.6 ps (partition), +2.9 ps (top) | whole runs |
+| setup at SS, 943 ps | met | +4.1 ps (partition), +16.8 ps (top, partitions by their views) | whole runs |
+| hold at FF | met | +3.6 ps (partition), +5.3 ps (top) | whole runs |
 | flat timing, both levels, func and shift at SS and FF | met | pass in all four: func SS setup +4.2 ps, hold +19.8 ps; func FF hold +4.2 ps | `check-flat-timing` |
 | insertion through the hierarchy | 600 ps | 383.4 to 467.5 ps at SS, 248.1 to 321.6 ps at FF | `check-clock-hierarchy` |
 | skew through the hierarchy | 100 ps | 84.1 ps at SS, 73.4 ps at FF, 62.7 ps at TT, both modes | `check-clock-hierarchy` |
@@ -79,7 +79,7 @@ with their views and the hand-off set
 checkout of commit d4631b4 rebuilt it from RTL with the same netlist, views
 and figures (SIGNOFF PASS, its record matched;
 [runs/clean_rebuild_1.rst](runs/clean_rebuild_1.rst)). The top, rebuilt
-from that clean checkout with the hold stage of commit f636997, passes every
+from that clean checkout with the hold stage of commit 0e70f4c, passes every
 sign-off check but the IR row below (SIGNOFF OPEN, 28 pass, its record
 written), and every project check: flat timing through the hierarchy in both
 modes at SS and FF, clock insertion and skew through the hierarchy, scan
@@ -101,16 +101,13 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
   stands in, and the item stays open as a tool limit (signoff 1.6d read
   2.13% and 2.14% on the rebuilt top in its whole run, and the same on the
   fourth route's top again by a run of the ir check alone).
-- The top's hold margin is thin: +2.9 ps at FF by sign-off, on
-  `ctl_pc0_cpl_ready` into `u_channel0`, which the hold stage leaves as it
-  was because every hold cell size would take its setup under 20 ps (HB1xp67
-  from 73.8 to 4.8 ps in the stage's session). Setup is +17.4 ps at SS;
-  flat timing reads func SS setup +4.2 ps (inside the partition) and func FF
-  hold +4.2 ps.
+- The top's timing margins are thin: setup +16.8 ps at SS and hold +5.3 ps
+  at FF by sign-off; flat timing reads func SS setup +4.2 ps (inside the
+  partition) and func FF hold +4.2 ps.
 - A whole `make signoff` from a clean checkout of the last commit has not
   been run end to end (it took 4 h 47 min on commit d4631b4). The landed top
   is that checkout's build with the hold stage, finish and views made again
-  by make at commit f636997; the earlier stages' inputs are unchanged since,
+  by make at commit 0e70f4c; the earlier stages' inputs are unchanged since,
   and the top's clock tree, routes and ECO ran at 8 threads, now the default
   of `TOP_ROUTE_THREADS`. The first clean rebuild of d4631b4, before the
   hold stage changed, read SIGNOFF FAIL (hold -3.2 ps on three input paths,
