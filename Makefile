@@ -66,7 +66,7 @@ early: $(CHANNEL_DIR)/place/place.odb $(TOP_SYNTH)
 	signoff run signoff/lrb_top.toml --early $(TOP_SYNTH) --out build/signoff/lrb_top.early
 
 ci: bench check-reset-x check-reset-x-bad check-cell-audit synth-audit place-lrb_channel early \
-    check-floorplan-lrb_channel check-floorplan-bad
+    check-floorplan-lrb_channel check-floorplan-bad check-floorplan-large
 	@echo "CI checks done"
 
 # ROUTED NETLIST AUDIT AND FLOORPLAN TARGETS
@@ -78,10 +78,26 @@ audit-routed: $(CHANNEL_DIR)/final/final.v $(TOP_DIR)/final/final.v
 
 check-floorplan-routed: $(CHANNEL_DIR)/final/final.odb $(TOP_DIR)/final/final.odb
 	status=0; for level in lrb_channel lrb_top; do \
-	  $(FLOORPLAN_CHECK) --level $$level --db $(LRB_BUILD)/$$level/final/final.odb \
+	  $(FLOORPLAN_CHECK) --level $$level --stage routed --db $(LRB_BUILD)/$$level/final/final.odb \
 	    > $(LRB_BUILD)/$$level/final/check_floorplan.rpt 2>&1 || status=1; \
 	  grep -v "^PASS" $(LRB_BUILD)/$$level/final/check_floorplan.rpt; \
 	done; exit $$status
+
+# INSTANCES BY FUNCTION
+# Instances and area of the routed partition by function, and the pins that
+# its tie cells drive. The script fails when the rows miss an instance or when
+# more than 0.5% of the instances match no rule, and must fail on the
+# partition before its scan swap, whose flops no row takes.
+breakdown-lrb_channel: $(CHANNEL_DIR)/final/final.odb
+	$(OPENROAD) -python -exit -no_splash -threads 1 scripts/partition_breakdown.py --db $< \
+	  --rst $(CHANNEL_DIR)/final/breakdown.rst > $(CHANNEL_DIR)/final/breakdown.rpt 2>&1; \
+	  status=$$?; grep -v "^\[" $(CHANNEL_DIR)/final/breakdown.rpt; exit $$status
+
+breakdown-lrb_channel-bad: $(CHANNEL_DIR)/place/pins.odb
+	if $(OPENROAD) -python -exit -no_splash -threads 1 scripts/partition_breakdown.py --db $< \
+	  > $(CHANNEL_DIR)/place/breakdown_bad.rpt 2>&1; then \
+	  echo "breakdown passed a partition without scan flops"; exit 1; fi
+	grep "^BREAKDOWN FAIL" $(CHANNEL_DIR)/place/breakdown_bad.rpt
 
 # BUMP SOURCES
 # The top's IR feed points in its sign-off configuration must be the grid's
@@ -101,12 +117,13 @@ check-bump-sources-bad: $(TOP_DIR)/pdn/pdn.odb
 # comes first, since the top's run reads its verdict.
 SIGNOFF_STEPS := signoff-lrb_channel check-bump-sources check-bump-sources-bad signoff-lrb_top \
   check-ir-spread check-ir-spread-bad \
-  audit-routed check-floorplan-routed \
+  audit-routed check-floorplan-routed breakdown-lrb_channel breakdown-lrb_channel-bad \
   check-reset-x check-reset-x-bad check-scan-shift-lrb_channel check-scan-shift-lrb_top \
   check-scan-shift-bad check-flat-timing check-flat-timing-bad check-clock-hierarchy \
   check-clock-hierarchy-bad handoff check-handoff-bad check-port-latency-bad
 
 .PHONY: signoff signoff-lrb_channel signoff-lrb_top audit-routed check-floorplan-routed \
+  breakdown-lrb_channel breakdown-lrb_channel-bad \
   check-bump-sources check-bump-sources-bad
 
 signoff-lrb_channel: final-lrb_channel views-lrb_channel

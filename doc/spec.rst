@@ -826,46 +826,78 @@ target holds for the routed design. The plan sized a first cut of about 139 um
 square from the estimated cell area and 8 to 24% growth for the cells that
 scan, the clock tree, hold fixing and repair add. The first placement at that
 size showed 31% more cell area than the plan assumed, so we sized the outline
-again from it.
+again from it, at 151.2 um of core. The first full pass routed at 52.3% on
+that core, below the target, so the outline is now sized from the routed
+area itself.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 34 22 22 22
 
    * - item (um2)
      - first cut (plan)
-     - outline from first placement
+     - from first placement
+     - from first full pass
    * - RAMs
      - 5,629
      - 5,629
-   * - standard cells
+     - 5,629
+   * - standard cells and taps
      - 3,735 (estimate)
      - 5,700 (with scan)
+     - 6,328 (routed)
    * - growth to routed
      - +8 to +24%
      - +18% (tree, hold, repair)
+     - included
    * - cells routed
      - 4,034 to 4,631
      - 6,726
+     - 6,328
    * - core for 54%
      - 17,900 to 19,000
      - 22,900
+     - 22,143 (148.8 um square)
    * - core
      - 137.16 um square (18,813)
      - 151.2 um square (22,861)
+     - 148.77 um square (22,133)
+   * - die
+     - 139.32 um square
+     - 153.36 um square (23,519)
+     - 150.93 um square (22,780)
    * - utilization
      - 60% at first placement
-     - 49.9% placed, 54% routed expected
+     - 49.9% placed, 52.3% routed
+     - 51.8% placed, 54.0% routed expected
 
-The outline is 153.36 um square with the core inset by 1.08 um. The placed
-partition holds about 42,000 instances (6,754 flops, 2,646 port buffers, 840
-tie cells), and the clock tree and 1,400 to 2,800 hold cells bring it to about
-45,000, against the limit of 52,000.
+The first full pass (the clean rebuild of commit d4631b4) routed 11,957 um2 of
+cells, taps and RAMs. At 54% that needs 22,143 um2 of core, 148.8 um square.
+The core is rounded down to whole rows, 551 rows of 0.27 um (148.77 um), and
+with the 1.08 um core margin the die is 150.93 um square, 22,780 um2, inside
+the 22,800 um2 that the outline may take.
+
+The floorplan check holds the routed utilization to 54% within one point
+either way (53.0 to 55.0%). On a placed database it adds the growth that
+placement does not yet hold. Between the placement and the routed database of
+the first full pass the tree, hold and repair cells added 492 um2, which is
+2.2 points of the new core. The tolerance is about half of that growth. Routes
+of the same RTL differed by 0.1 point (2,780 to 3,058 hold cells), so a point
+either way is ten times the spread seen, and the previous 153.36 um outline,
+at 52.3% routed, fails.
+
+The placed partition holds about 42,000 instances (6,754 flops, 2,646 port
+buffers). Tie cells are shared. After placement each tied input gets a tie
+cell beside it, and a tie then keeps up to eight loads whose own ties stood
+within 4 um of it, which takes the partition from 840 tie cells to 115 (the
+write-mask pins of each register file and the port buffers of outputs tied
+low sit side by side). The clock tree and 2,000 to 3,000 hold cells bring the
+partition to about 48,000, against the limit of 52,000.
 
 Pins. The 2,647 signal ports sit on the top and bottom edges only, on M3 and M5
 in alternating two-track slots, the M5 slots 48 nm clear of the M5 straps.
-About 1,340 pins on one edge are more than one layer holds at two-track
-spacing.
+On the 150.93 um outline each half of an edge has 1,328 to 1,352 slots (about
+930 on M3 and 400 to 420 on M5) for at most 670 pins.
 
 .. list-table::
    :header-rows: 1
@@ -904,8 +936,8 @@ RAM                 place (lower-left corner, pseudo-channel 0, um)
 ==================  =====================================================
 64x256 replay data  (1.08, 8.64), outer edge, next to the transmit side
 64x28 replay entry  (1.08, 58.32), outer edge
-64x64 tracker       (1.08, 116.64), upper outer corner, near the read pins
-4 x 64x64 return    two by two at x 43.74 and 68.31, y 47.52 and 75.60,
+64x64 tracker       (1.08, 114.48), upper outer corner, near the read pins
+4 x 64x64 return    two by two at x 42.50 and 67.07, y 45.36 and 73.44,
 buffer              the inner pair back to back with the other half's
 ==================  =====================================================
 
@@ -937,16 +969,17 @@ M6        straps and pins   0.288       4.32
 Top
 ---
 
-The partition pitch is a whole number of M5 strap pitches (2.16 um), so the
-channel between partitions is 10.80 um (12 um at most). The die is
-2 x 4.32 + 4 x 153.36 + 3 x 10.80 = 654.48 um wide and 6.48 + 153.36 + 47.52
-= 207.36 um high. The plan's 600 x 200 um assumed the 139 um partition.
+The partition pitch is a whole number of M5 strap pitches (75 x 2.16 = 162 um),
+so the channel between partitions is 11.07 um (12 um at most). The die is
+2 x 4.32 + 4 x 150.93 + 3 x 11.07 = 645.57 um wide and 6.48 + 150.93 + 47.79
+= 205.20 um high, the height rounded up to a whole 2.16 um step. The plan's
+600 x 200 um assumed the 139 um partition.
 
 * The four partitions sit in a row in name order, their bottoms at y = 6.48 um,
   with 4.32 um of rows under them for the PHY port buffers.
-* A strip 47.52 um deep along the top edge holds the top's logic and the
+* A strip 47.79 um deep along the top edge holds the top's logic and the
   controller port buffers. The error-log RAM (MY) and the retry-queue RAM sit
-  either side of the die centre, 6.48 um apart, pins facing each other.
+  either side of the die centre, 19.44 um apart, pins facing each other.
 * Controller pins are on the top edge at exactly the x and layer of the
   matching partition pin, and PHY pins on the bottom edge likewise, so both
   cross the top in straight lines. The retry lane leaves on the bottom edge

@@ -20,7 +20,7 @@ CHANNEL_LIB ?= $(CHANNEL_DIR)/abstract/lrb_channel_slow.lib
 export FLOW_HOME
 
 .PHONY: place place-lrb_channel place-lrb_top check-floorplan check-floorplan-lrb_channel \
-  check-floorplan-lrb_top check-floorplan-bad FORCE
+  check-floorplan-lrb_top check-floorplan-bad check-floorplan-large FORCE
 
 place: place-lrb_channel place-lrb_top
 
@@ -113,7 +113,7 @@ $(LRB_BUILD)/lrb_top_place.png: $(TOP_DIR)/place/place.odb flow/common/picture.t
 # The check must also reject a placed partition with known faults.
 FLOORPLAN_CHECK = $(OPENROAD) -python -exit scripts/check_floorplan.py --flow-dir flow
 
-check-floorplan: check-floorplan-lrb_channel check-floorplan-lrb_top check-floorplan-bad
+check-floorplan: check-floorplan-lrb_channel check-floorplan-lrb_top check-floorplan-bad check-floorplan-large
 
 check-floorplan-lrb_channel: $(CHANNEL_DIR)/place/place.odb
 	$(FLOORPLAN_CHECK) --level lrb_channel --db $< > $(CHANNEL_DIR)/place/check_floorplan.rpt 2>&1; \
@@ -130,5 +130,13 @@ check-floorplan-bad: $(CHANNEL_DIR)/place/place.odb tests/cases/floorplan_bad.tc
 	grep -q "^FAIL macro .*u_tracker.* pins" $(CHANNEL_DIR)/place/check_floorplan_bad.rpt
 	grep -q "^FAIL pin ctl_pc0_wr_valid" $(CHANNEL_DIR)/place/check_floorplan_bad.rpt
 	grep -q "^FAIL scan coverage" $(CHANNEL_DIR)/place/check_floorplan_bad.rpt
+
+# The placed partition on the previous, larger outline must miss the
+# utilization window.
+check-floorplan-large: $(CHANNEL_DIR)/place/place.odb tests/cases/floorplan_large.tcl
+	$(call openroad_stage,tests/cases/floorplan_large.tcl,$(CHANNEL_DIR)/place/large.log,SOURCE=$< RESULT=$(CHANNEL_DIR)/place/large.odb)
+	$(FLOORPLAN_CHECK) --level lrb_channel --db $(CHANNEL_DIR)/place/large.odb > $(CHANNEL_DIR)/place/check_floorplan_large.rpt 2>&1; \
+	  status=$$?; grep "utilization\|CHECK" $(CHANNEL_DIR)/place/check_floorplan_large.rpt; test $$status -eq 1
+	grep -q "^FAIL utilization" $(CHANNEL_DIR)/place/check_floorplan_large.rpt
 
 FORCE:

@@ -5,7 +5,9 @@ import sys
 
 import odb
 
-UTILIZATION_LIMIT = 54.0
+UTILIZATION_TARGET = 54.0
+UTILIZATION_TOLERANCE = 1.0
+PLACED_GROWTH = 2.2  # tree, hold and repair cells added after placement, points of the core
 BAND_UM = 8.0
 HALO_UM = 1.0
 CHANNEL_UM = 3.0
@@ -73,7 +75,7 @@ def macros(block):
 
 # UTILIZATION AND KEEP-OUTS
 
-def check_utilization(check, block):
+def check_utilization(check, block, stage):
     core = box_um(block, block.getCoreArea())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = 0.0
@@ -83,8 +85,13 @@ def check_utilization(check, block):
             continue
         area += microns(block, master.getWidth()) * microns(block, master.getHeight())
     utilization = 100.0 * area / core_area
-    check.item("utilization", utilization <= UTILIZATION_LIMIT,
-               f"{utilization:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core (limit {UTILIZATION_LIMIT}%)")
+    routed = utilization + (PLACED_GROWTH if stage == "placed" else 0.0)
+    low = UTILIZATION_TARGET - UTILIZATION_TOLERANCE
+    high = UTILIZATION_TARGET + UTILIZATION_TOLERANCE
+    expected = f", {routed:.1f}% expected routed" if stage == "placed" else ""
+    check.item("utilization", low <= routed <= high,
+               f"{utilization:.1f}% {stage}{expected}, of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core "
+               f"(routed {low:.1f} to {high:.1f}%)")
 
 
 def check_keepouts(check, block, band):
@@ -448,6 +455,7 @@ def main():
     parser.add_argument("--level", choices=sorted(SIGNAL_LAYERS), required=True)
     parser.add_argument("--db", required=True)
     parser.add_argument("--flow-dir", default="flow")
+    parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
     args = parser.parse_args(sys.argv[1:])
 
     db = odb.dbDatabase.create()
@@ -458,7 +466,7 @@ def main():
     print(f"{args.level}: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um from {args.db}")
 
     if args.level == "lrb_channel":
-        check_utilization(check, block)
+        check_utilization(check, block, args.stage)
         check_keepouts(check, block, BAND_UM)
         check_channel_macros(check, block)
         check_channel_pins(check, block)

@@ -6,10 +6,9 @@ read_verilog $::env(NETLIST)
 link_design lrb_channel
 
 # OUTLINE
-# Sized from the first placement: 5,700 um2 of cells with scan, plus 18% for
-# the tree, hold cells and repair, and 5,629 um2 of RAMs come to 54% of a
-# 151.2 um core.
-set die_size 153.36
+# Routed cells and RAMs of the first full pass, 11,957 um2, at 54% need a
+# 148.8 um core. The core is rounded down to whole rows (551 x 0.27 um).
+set die_size 150.93
 set core_margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_size $die_size] \
