@@ -1,23 +1,12 @@
 # CLOCK BALANCE ON EXTRACTED WIRES
-# Sourced by the top's ECO stage, after the routed wires' parasitics are read
-# and before setup and hold repair.
-#
-# The fourth top route met its tree's targets on estimated wires and missed
-# them once routed: the partition clock pins spread from 1.7 ps to 20 ps at
-# SS, and the top's own registers from 59 ps to 86 ps, centred 40 ps before
-# the partitions' registers (runs/top_route_4.rst). The steps below correct
-# that on the routed wires, at the slow corner, mostly by moving clock
-# buffers between the kit's three Vt flavours. A buffer's flavours share one
-# layout but for the Vt implant (same outline, same pins), so a swap needs no
-# new placement or routing, and the parasitics read from the routed wires
-# stay valid. Nothing here adds, moves or resizes a cell: a first version
-# that split over-long leaf nets and upsized the latest leaves had those
-# clock nets routed again by the ECO, and two came back with detours (154 ps
-# and 64 ps of clock-pin slew at SS, against 52 and 40 before; runs/top_route_5.rst).
-#
-# The steps print BALANCE lines; every swap is measured, and one that moves
-# the wrong sinks or raises a clock pin's slew past its guard is undone.
-
+# The tree meets its targets on estimated wires but spreads once routed, so
+# it is balanced again here on the routed wires at the slow corner. Clock
+# buffers are only swapped between the kit's Vt flavours, which share one
+# outline and pins, so no cell or wire moves and the extracted parasitics
+# stay valid. Nothing is added, moved or resized, because clock nets routed
+# again after a split or a resize came back with detours. Every swap is
+# measured, and one that moves the wrong sinks or raises a clock pin's slew
+# past its guard is undone.
 set balance_corner slow
 set vt_suffixes {SL L R}
 
@@ -212,9 +201,9 @@ proc run_clock_balance {partition_views} {
   # 2. SPREAD OF THE TOP'S REGISTERS
   # The earliest sink's buffers are slowed one flavour at a time, the one
   # nearest the root first, as long as none of that buffer's sinks would
-  # become the latest. The estimate of a step is 12 ps; each step is then
-  # measured, and undone when the latest sink moved, or when a sink of the
-  # buffer passed 55 ps of slew and more than 0.5 ps over its slew before.
+  # become the latest. A step is estimated at 12 ps and then measured. It is
+  # undone when the latest sink moved, or when the worst slew at the
+  # buffer's sinks passed 55 ps and rose more than 0.5 ps.
   set below {}
   dict for {name pin} $sinks {
     foreach inst [clock_ancestors [db_iterm $pin]] {
@@ -268,15 +257,13 @@ proc run_clock_balance {partition_views} {
   }
 
   # 3. MEAN
-  # The chain of delay buffers at the register tree's root moves every top
-  # register together: its buffers are slowed one flavour at a time while
-  # that brings the mean arrival at the top's registers (RAMs left out, as
-  # the port budgets count it) closer to the partitions' registers' mean,
-  # their pins' mean arrival plus the view's mean register latency. The port
+  # The delay chain at the register tree's root moves every top register
+  # together. Its buffers are slowed one flavour at a time while that brings
+  # the mean arrival at the top's registers (RAMs left out, as the port
+  # budgets count it) nearer the partitions' registers' mean, which is their
+  # pins' mean arrival plus the view's mean register latency. The port
   # budgets then count from the same time in the top's sign-off, which takes
-  # the top's registers only, and in flat timing, which takes every
-  # register: on the balanced ECO of the fourth route the two stood 15.1 ps
-  # apart at SS and 24.2 ps at FF, the top's registers earlier.
+  # the top's registers only, and in flat timing, which takes every register.
   set pin_mean [expr {[tcl::mathop::+ {*}[dict values $pin_times]] / double([dict size $pin_times])}]
   # The arrivals here are late ones, under the SDC's 5% late derate, and the
   # view's mean lies midway between early and late, so it is scaled by 1.05.

@@ -11,7 +11,7 @@ foreach corner {slow fast} {
   set view $::env(CHANNEL_VIEWS)/lrb_channel_$corner.lib
   read_liberty -corner $corner $view
   dict set partition_views $corner [partition_tree_paths $view]
-  # The view's mean register latency (written with it) joins its tree paths.
+  # Mean register latency, written beside the view
   set source [open [file rootname $view]_latency.txt]
   set line [string trim [read $source]]
   close $source
@@ -37,8 +37,8 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-# And the pins of every net, since a repair that removes a buffer joins two
-# nets of cells that stay where they are.
+# Pins of every net are kept as well, because a removed buffer joins two
+# nets whose cells stay where they are.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -53,17 +53,12 @@ foreach net [$block getNets] {
   }
 }
 
-# HOLD AND SETUP ON EXTRACTED WIRES
-# The third top route missed hold at FF by 19.8 ps on 67 input paths into
-# u_channel1, whose clock pin the routed trunk reached last, and the flow's
-# own figure after detailed routing was -22.6 ps. Hold is repaired here on
-# the extracted wires with both corners loaded, which reads a few ps worse
-# than sign-off's one corner at a time; setup keeps what it has.
 # CLOCK BALANCE
 source $::env(FLOW_DIR)/lrb_top/clock_balance.tcl
 run_clock_balance $partition_views
-# A Vt swap keeps the cell's outline and pins, so a swapped buffer counts as
-# unchanged: it stays locked in legalization and its nets keep their wires.
+
+# A Vt swap keeps the outline and pins, so a swapped buffer counts as
+# unchanged. It stays locked in legalization and its nets keep their wires.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -79,17 +74,13 @@ foreach inst [$block getInsts] {
 }
 report_top_stage balanced
 
-# HOLD CELLS THE BALANCED TREE NO LONGER NEEDS
-# The tree stage repaired hold against the registers' window as built, 40
-# ps before the partitions' registers at SS; balanced, the port budgets
-# count from a later mean and many of those hold cells are spare. On the
-# controller and PHY inputs they cost setup: those inputs also reach the
-# partitions' clock-gate enables, whose clock comes about 110 ps before the
-# registers', and flat timing read that class of path 30 to 35 ps worse than
-# the top's timing with the partition views (fourth top route: func SS setup
-# -32.3 ps flat through ctl_*, behind a 102 ps hold cell).
-# A hold cell goes where its path keeps at least 12 ps of hold at FF
-# without it; cells on paths with the least setup slack at SS go first.
+# SPARE HOLD CELLS
+# The tree stage repaired hold before the balance moved the top's registers
+# later, so many hold cells are now spare. On the controller and PHY inputs
+# they cost setup at the partitions' clock-gate enables, whose clock comes
+# about 110 ps before the registers'. A hold cell with under 100 ps of setup
+# slack is removed where its path keeps 12 ps of hold at FF without it, the
+# least setup slack first.
 proc min_arrival {pin corner} {
   set best ""
   set vertex [lindex [$pin vertices] 0]
@@ -155,17 +146,11 @@ foreach entry [lsort -real -index 1 $hold_cells] {
 puts "ECO hold cells removed: $removed of [llength $hold_cells] with less than 100 ps of setup slack"
 report_top_stage spare_hold
 
-# HOLD CELLS ON PATHS SHORT OF SETUP
-# With the partition views' derated input checks, the controller and PHY
-# inputs into the partitions' clock-gate enables missed setup at SS by up
-# to 10.5 ps behind 102 ps hold cells (HB4xp67) that hold at FF needed only
-# in part. Flat timing through the hierarchy reads these input paths about
-# 15 ps worse again, since there the mean clock arrival that the port
-# delays count from takes in the partitions' registers as well. A hold cell
-# on a path with less than setup_target of setup slack is therefore
-# swapped for a shorter one of its Vt (HB3xp67 down to HB1xp67): each
-# size is measured in place, and the size with the most margin on both
-# sides, min(setup - setup_target, hold at FF - 10 ps), is kept.
+# SHORT HOLD CELLS
+# A hold cell on a path with less than setup_target of setup slack is tried
+# at each shorter size of its Vt, and the size with the most margin on both
+# sides is kept. The target allows for flat timing, which reads these input
+# paths about 15 ps worse than the partition views do.
 set setup_target 20.0
 proc hold_margins {name} {
   set output [get_pins $name/Y]
@@ -210,26 +195,21 @@ foreach entry $short_cells {
 puts "ECO hold cells shrunk: $shrunk of [llength $short_cells] with less than $setup_target ps of setup slack"
 report_top_stage short_hold
 
-# The incremental router starts after the removals: remove_buffers under a
-# started incremental route stopped at once with GRT-0703 on the first net it
-# joined.
+# HOLD AND SETUP REPAIR
+# The incremental route starts after the removals, because remove_buffers
+# under a started incremental route stops with GRT-0703. Hold read here with
+# both corners loaded is a few ps worse than sign-off's, one corner at a time.
 global_route -start_incremental
 
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 5 -verbose
 
-# HOLD REPAIR'S LEFTOVERS
-# repair_timing -hold leaves some endpoints short (RSZ-0064): with the
-# derated views, ctl_pc1_cpl_ready and ctl_pc0_cpl_ready into u_channel0,
-# which have no hold cell, stayed at -13.0 ps at FF in this session through
-# every iteration, with over 100 ps of setup at SS. Each endpoint still
-# short of hold here gets a hold cell on its own net, beside its pin,
-# sized from HB1xp67 up: the first size that brings hold at FF to 5 ps
-# while setup keeps setup_target is kept, else the size with the most
-# margin on both sides. The driver's net keeps its extracted wire, which
-# still runs to the pin, so the measure holds until the router's own.
-# The endpoints are read before any change: a path end is gone once the
-# netlist changes (its next read stopped the session with signal 11).
+# HOLD REPAIR LEFTOVERS
+# repair_timing -hold leaves some endpoints short of hold (RSZ-0064). Each
+# gets a hold cell beside its pin, the first size from HB1xp67 up that gives
+# 5 ps of hold at FF and keeps setup_target, else the size with the most
+# margin on both sides. The endpoints are read before any change, because a
+# path end read after the netlist changes crashes the session.
 set leftover_pins [lmap end [find_timing_paths -path_delay min -group_path_count 60 \
   -endpoint_path_count 1 -slack_max 0.0] { get_property $end endpoint }]
 set leftover 0
@@ -250,8 +230,8 @@ foreach pin $leftover_pins {
     -buffer_name eco_hold_$leftover -net_name eco_hold_net_$leftover \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   incr leftover
-  # insert_buffer numbers the names that it is given: the new cell is read
-  # back as the pin's driver.
+  # insert_buffer adds a number to the name it is given, so the new cell is
+  # read back as the pin's driver.
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   set name [get_full_name [get_cells -of_objects $driver]]
   if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] ref_name] ne "HB1xp67_ASAP7_75t_R"} {
@@ -282,8 +262,8 @@ foreach pin $leftover_pins {
 }
 puts "ECO hold leftovers: $leftover endpoints given a hold cell"
 
-# Cells the repairs left alone are locked while the new and resized ones
-# are legalized, so that the rest of the routing stands.
+# LEGALIZATION
+# Cells the repairs left alone are locked, so that their routing stands.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -301,9 +281,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of every net on a new, resized or moved cell, and of every net whose
-# pins changed, are taken up, and each pin is connected again so that the incremental router gives the net new
-# guides (a net that does not change after the router starts gets none).
+# NETS ROUTED AGAIN
+# Nets of new, resized or moved cells and nets whose pins changed lose their
+# wires. Their pins are connected again, because the incremental router
+# gives guides only to nets that change after it starts.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -324,12 +305,10 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-# Neighbours of every new, resized or moved cell in its row, up to 1 um
-# away, have their signal nets routed again too. A clean rebuild of the
-# fourth route's scripts stopped 16 minutes into this stage's detailed
-# routing with DRT-1231 (a flop's SE pin without an access point, beside a
-# new hold cell, on a net the ECO had not touched). Clock nets keep their
-# wires, since the balance above was measured on them.
+# Signal nets of row neighbours up to 1 um from a changed cell are routed
+# again too. Without them, detailed routing stopped with DRT-1231 on a flop
+# pin beside a new hold cell. Clock nets keep the wires that the balance was
+# measured on.
 set changed_rows {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -386,7 +365,7 @@ detailed_route \
   -or_seed 7 \
   -verbose 1
 check_antennas -report_file $reports/antenna_eco.rpt
-# A net with pins and no wire would be an open at sign-off: stop here.
+# A net with pins and no wire would be an open at sign-off.
 set open_nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

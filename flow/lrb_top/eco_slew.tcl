@@ -1,30 +1,5 @@
 source $::env(FLOW_DIR)/common/kit.tcl
-source $::env(FLOW_DIR)/lrb_top/report.tcl
 read_db $::env(SOURCE)
-
-# CLOCK-PIN SLEW ON THE ROUTED TOP
-# A stage of its own on the ECO's routed database. Sign-off limits the slew
-# at every clock pin to 60 ps at TT. After the top's ECO stages, six flops of
-# one FIFO entry (u_error_log.gen_fifo[2].u_fifo.gen_entry[0].value[0] to
-# [5]) read 65.0 ps: their leaf buffer sits 10 um above the flops and at one
-# end of them, and the routed net climbs 20 um further to M6 and comes back
-# down through 18 um of M3 (about 100 um of wire for flops 34 um apart).
-# A leaf net with a pin over slew_guard at TT has its driver moved to the
-# middle of its pins (the driver's input pin counted once), legalized with
-# every other cell locked, and both of the driver's nets routed again; sinks
-# nearer a sibling leaf buffer go to that buffer's net first. The stage
-# measures the pins again on its own extraction and reports them.
-#
-# On the fourth top route with the ECO of commit 8487e29
-# (runs/top_route_6.rst): with a guard of 56 ps, four nets were taken and
-# another clock net came back over the limit (90.6 ps without the sibling
-# step, 79.2 ps with it, on a register-tree leaf that took three far flops).
-# With the guard at the limit, only the FIFO entry's net was taken: its
-# flops read 9.2 ps at most, and no top clock pin over 60 ps (worst 59.7).
-# Its earlier clock cost one scan path from the moved leaf's flops 0.2 ps of
-# hold at FF by sign-off, so the next stage (eco_slew_hold.tcl) mends hold
-# before the finish.
-set slew_guard 60.0
 
 set macro_libs [lmap master {fakeregfile_128x64 fakeram_256x64} {
   string cat $kit_lib_dir/$master.lib
@@ -40,7 +15,7 @@ read_spef $::env(SPEF)
 set block [ord::get_db_block]
 set reports [file dirname $::env(RESULT)]
 
-# {pin slew} of every flop and RAM clock pin of the top, at TT.
+# Slew at every flop and RAM clock pin of the top, at TT
 proc clock_pin_slews {} {
   set found {}
   foreach pin [all_registers -clock_pins] {
@@ -69,6 +44,11 @@ set slews [clock_pin_slews]
 report_slews routed $slews
 
 # LEAF NETS TO MOVE
+# A leaf net with a clock pin over the sign-off limit at TT has its buffer
+# moved to the middle of its pins. The guard is the limit itself, because a
+# lower guard took more nets and one of them came back from routing over
+# the limit.
+set slew_guard 60.0
 set moves {}
 set watched {}
 foreach entry $slews {
@@ -101,16 +81,12 @@ global_route -start_incremental
 set touched {}
 
 # SINKS NEARER A SIBLING LEAF
-# A leaf net can hold two groups of flops far apart: moved to the middle of
-# all its pins, the first version of this stage left the near pair of the
-# FIFO entry above 25 um from the buffer, and its routed wire read 90.6 ps
-# at TT. A sink nearer a sibling leaf buffer (one driven from the same net)
-# than half its distance to the middle of its own net's sinks, where that
-# is over far_sink, goes to that sibling's net first, the farthest first and
-# never more than half of a net's sinks; the sibling buffer stays where it
-# is, and its net is routed again. (A first try that took any nearer
-# buffer of the parent net moved a flop onto the parent net itself, and
-# emptied one leaf net.)
+# A leaf net can hold two groups of flops far apart, and a buffer in the
+# middle of all its pins is then far from both. A sink over far_sink from
+# the middle of its net's sinks goes to a sibling leaf buffer (a buffer on
+# the same parent net) that is nearer than half that distance. The farthest
+# go first, never more than half of a net's sinks. The sibling stays where
+# it is, and its net is routed again.
 set far_sink [ord::microns_to_dbu 15.0]
 proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -169,6 +145,7 @@ dict for {name inst} $moves {
 }
 
 # LEAF BUFFERS TO THE MIDDLE OF THEIR PINS
+# The input net counts once, at its driver's pin.
 dict for {name inst} $moves {
   set xs {}
   set ys {}
@@ -207,6 +184,7 @@ dict for {name inst} $moves {
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $xs]]
 }
 
+# LEGALIZATION
 # Every other cell stays where it is.
 set locked {}
 foreach inst [$block getInsts] {
@@ -233,6 +211,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# NETS ROUTED AGAIN
 puts "SLEW nets rerouted: [dict size $touched]"
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -246,6 +226,8 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_slew.rpt
 global_connect
+
+# DETAILED ROUTE
 detailed_route \
   -output_drc $reports/eco_slew_drc.rpt \
   -or_seed 7 \

@@ -2,35 +2,9 @@ source $::env(FLOW_DIR)/common/kit.tcl
 source $::env(FLOW_DIR)/lrb_top/report.tcl
 read_db $::env(SOURCE)
 
-# HOLD AND SLEW AFTER THE CLOCK-PIN SLEW STAGE
-# The slew stage (eco_slew.tcl) moves a leaf clock buffer to its flops, so
-# their clock comes earlier, and hands far flops to a sibling leaf. On the
-# fourth top route with the ECO of commit 8487e29 it left one scan path
-# from the moved leaf's flops short of hold at FF by 0.2 ps by sign-off
-# (u_error_log.gen_fifo[2].u_fifo.gen_entry[0].value[3] QN to
-# gen_entry[3].value[3] SI; runs/top_route_6.rst). Here each endpoint that
-# sign-off would read under hold_pick ps of hold at FF gets a hold cell on
-# its own net, beside its pin, sized from HB1xp67 up: the first size that
-# brings hold at FF to hold_target while setup keeps setup_target is kept,
-# else, for an endpoint short of hold, the size with the most margin on
-# both sides; for an endpoint that meets hold the cell is taken out, and its
-# driver, where it is a buffer of that pin alone, becomes a hold cell if a
-# size meets both targets; else the endpoint is left as it was.
-# Each net whose slew at SS is over its limit gets a buffer at its driver,
-# which then drives only that buffer: the ECO leaves no step that repairs
-# slew, and on the clean rebuild of commit d4631b4 two OAI211xp5 cells,
-# the one drive of that function the cell list keeps, drove long nets into
-# wire buffers at 389.5 and 364.9 ps at SS against 320 (runs/clean_rebuild_1.rst).
-# The cells are legalized with every other cell locked, their nets and the
-# signal nets of their row neighbours are routed again (the ECO stage's
-# guard against DRT-1231), and the stage reads timing on its own
-# extraction. With nothing to mend, the database is written unchanged.
+# TARGETS
 set setup_target 20.0
 set hold_target 5.0
-# Endpoints are picked under the hold target itself: picked under 1 ps, the
-# clean rebuild of commit d7b2a60 read +1.6 ps at FF by sign-off on a FIFO
-# scan path that it had not picked (runs/clean_rebuild_2.rst).
-set hold_pick $hold_target
 set slew_buffer BUFx4f_ASAP7_75t_R
 
 set macro_libs [lmap master {fakeregfile_128x64 fakeram_256x64} {
@@ -51,15 +25,13 @@ set_kit_parasitics M7
 set block [ord::get_db_block]
 set reports [file dirname $::env(RESULT)]
 
-# EXTRACTION AS SIGN-OFF READS IT
-# The kit's technology LEF gives the cut layers no resistance, so the
-# flow's extraction counts none; sign-off extracts with the kit's via
-# resistances (its layout help: as for the drop analysis). They are set
-# from the kit's RC file for this stage's own extraction at its end, after
-# the database is written, and put back. The choices below read the slew
-# stage's extraction: an extraction in this session ahead of the detailed
-# route left that route with over a million violations in its first
-# iteration (against 144 without), so none is made there.
+# VIA RESISTANCE
+# The kit's technology LEF gives the cut layers no resistance, while
+# sign-off extracts with the via resistances of the kit's RC file. They are
+# set for the closing extraction only, after the database is written. The
+# choices below read the slew stage's extraction, because an extraction in
+# this session ahead of the detailed route left that route with over a
+# million violations.
 set cut_ohms {}
 set rc_file [open $platform_dir/setRC.tcl]
 foreach line [split [read $rc_file] \n] {
@@ -86,17 +58,7 @@ proc set_cut_resistances {values} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
 }
-proc extract_to {spef} {
-  global platform_dir cut_ohms cut_ohms_read
-  set_cut_resistances $cut_ohms
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set_cut_resistances $cut_ohms_read
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
+
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)
 }
@@ -104,15 +66,11 @@ report_top_stage eco_slew
 
 # PORT BUDGETS AS SIGN-OFF READS THEM
 # The SDC counts port delays from the register nearest the mean clock
-# arrival at every corner loaded. Sign-off loads one corner a session, so
-# its reference register is the one nearest that corner's mean, and its
-# port paths start earlier or later than this session's by the difference
-# of the two registers' clock arrivals: 7.7 ps later at FF on the landed
-# top, where this session read -4.1 ps of hold on ctl_pc4_cpl_ready into
-# u_channel2 and sign-off +4.0 (runs/top_route_7.rst), and 1.5 ps on the
-# clean rebuild (-4.6 here, -3.2 by sign-off). The shift is measured here
-# with the SDC helper's own arrival measure and applied to every path that
-# starts at a port.
+# arrival over the corners loaded. Sign-off loads one corner a session and
+# so may pick another register, which moves its port paths by the
+# difference of the two registers' clock arrivals. That shift is measured
+# with the SDC helper's own arrival measure and applied to every path from
+# or to a port.
 proc reference_shift {clock corner side} {
   lassign [::clock_arrival::measure $clock] name pins means
   set ours [array names ::clock_arrival::chosen $name,*]
@@ -150,10 +108,9 @@ foreach clock {clk ring_clk} {
     }
   }
 }
-# The worst path of the given side to a pin, hold at FF and setup at SS,
-# with a path from or to a port moved as sign-off reads it: an input's
-# launch comes later by the early (hold) or late (setup) shift; an
-# output's capture by the late (hold) or early (setup) one.
+# Worst slack to a pin as sign-off reads it, hold at FF and setup at SS.
+# An input's launch moves by the shift of the same side, and an output's
+# capture by the shift of the other side.
 proc signoff_slack {pin side} {
   set corner [expr {$side eq "min" ? "fast" : "slow"}]
   set end [find_timing_paths -to $pin -path_delay $side -corner $corner \
@@ -191,14 +148,19 @@ dict for {clock corners} $port_shift {
   }
 }
 
-# The endpoints are read before any change: a path end is gone once the
-# netlist changes.
+# ENDPOINTS SHORT OF HOLD
+# The clock-pin slew stage moves leaf clock buffers to their flops, so
+# their clock comes earlier and paths from them can fall short of hold.
+# Every endpoint under the hold target is picked, not only those under zero,
+# so that no unpicked path sets the margin at sign-off. The endpoints are
+# read before any change, because a path end is gone once the netlist
+# changes.
 set short_pins {}
 foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
-  -endpoint_path_count 1 -slack_max [expr {$hold_pick + $shift_reach}]] {
+  -endpoint_path_count 1 -slack_max [expr {$hold_target + $shift_reach}]] {
   set pin [get_property $end endpoint]
   set slack [end_signoff_slack $end min]
-  if {$slack < $hold_pick} {
+  if {$slack < $hold_target} {
     puts [format "SLEW HOLD short: %s from %s, %.1f ps here, %.1f ps as sign-off reads it" \
       [get_full_name $pin] [get_full_name [get_property $end startpoint]] [get_property $end slack] $slack]
     lappend short_pins $pin
@@ -206,7 +168,8 @@ foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 10
 }
 puts "SLEW HOLD endpoints to mend: [llength $short_pins]"
 
-# Nets over their slew limit at SS, by the driver of each.
+# NETS OVER THE SLEW LIMIT AT SS
+# No other stage after the ECO repairs slew.
 set slew_nets {}
 sta::redirect_string_begin
 report_check_types -max_slew -violators -corner slow
@@ -225,11 +188,14 @@ foreach line [split $slew_report \n] {
   }
 }
 puts "SLEW nets to buffer: [dict size $slew_nets]"
+
+# With nothing to mend, the database is written unchanged.
 if {[llength $short_pins] == 0 && [dict size $slew_nets] == 0} {
   write_db $::env(RESULT)
   exit
 }
 
+# CELLS AND NETS BEFORE THE CHANGES
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -272,8 +238,8 @@ foreach pin $short_pins {
     -buffer_name slew_hold_$added -net_name slew_hold_net_$added \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   incr added
-  # insert_buffer numbers the names that it is given: the new cell is read
-  # back as the pin's driver.
+  # insert_buffer adds a number to the name it is given, so the new cell is
+  # read back as the pin's driver.
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   set name [get_full_name [get_cells -of_objects $driver]]
   if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] ref_name] ne "HB1xp67_ASAP7_75t_R"} {
@@ -298,8 +264,9 @@ foreach pin $short_pins {
     }
   }
   if {$best_score < 0.0 && $hold_before >= 0.0} {
-    # An endpoint that meets hold keeps its setup: with no size that keeps
-    # setup_target, the cell is taken out and the pin goes back to its net.
+    # An endpoint that already meets hold keeps its setup. With no size that
+    # keeps setup_target, the cell is taken out and the pin goes back to
+    # its net.
     set new_net [get_nets -of_objects $pin]
     set old_net [get_nets -of_objects [get_pins $name/A]]
     disconnect_pin $new_net $pin
@@ -312,12 +279,10 @@ foreach pin $short_pins {
     puts [format "SLEW HOLD %s: hold %.1f ps, setup %.1f ps; no hold cell size keeps %.0f ps of setup (setup/hold of each size: %s); now setup %.1f ps, hold %.1f ps" \
       $pin_name $hold_before $setup_before $setup_target [join $tried ", "] \
       [signoff_slack $pin max] [signoff_slack $pin min]]
-    # Where the pin's driver is a buffer that drives that pin alone (a
-    # port's input buffer), the buffer itself may become a hold cell: on
-    # the clean rebuild, HB1xp67 in place of the BUFx4 of ctl_pc0_cpl_ready
-    # read hold +1.5 to +6.7 ps and setup 78.3 to 47.0 ps, where a hold
-    # cell beside the partition pin read setup 4.8 ps. Each size is no
-    # wider than BUFx4, so the cell stays where it stands.
+    # Where the pin's driver is a buffer of that pin alone (a port's input
+    # buffer), the buffer itself becomes the hold cell if a size meets both
+    # targets, which costs far less setup than a hold cell beside the pin.
+    # Each size is no wider than BUFx4, so the cell stays where it stands.
     set driver [get_pins -of_objects $old_net -filter "direction == output"]
     set loads [get_pins -of_objects $old_net -filter "direction == input"]
     if {[llength $driver] == 1 && [llength $loads] == 1
@@ -359,7 +324,7 @@ foreach pin $short_pins {
 }
 puts "SLEW HOLD cells added: $added"
 
-# BUFFERS AT THE DRIVERS OF NETS OVER THEIR SLEW LIMIT
+# SLEW BUFFERS
 # The buffer stands on the driver's pin and takes every load of the net.
 set buffered 0
 dict for {net_name driver_name} $slew_nets {
@@ -387,6 +352,7 @@ dict for {net_name driver_name} $slew_nets {
 }
 puts "SLEW buffers added: $buffered"
 
+# LEGALIZATION
 # Cells left alone are locked while the new ones are legalized.
 set locked {}
 foreach inst [$block getInsts] {
@@ -403,9 +369,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets of new or moved cells, nets whose pins changed, and the signal nets
-# of each new cell's row neighbours up to 1 um away are routed again; clock
-# nets keep their wires.
+# NETS ROUTED AGAIN
+# Signal nets of row neighbours up to 1 um from a new cell are routed again
+# as in the ECO stage, against DRT-1231. Clock nets keep their wires.
 set touched {}
 set changed_rows {}
 foreach inst [$block getInsts] {
@@ -468,6 +434,8 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_slew_hold.rpt
 global_connect
+
+# DETAILED ROUTE
 detailed_route \
   -output_drc $reports/eco_slew_hold_drc.rpt \
   -or_seed 7 \
@@ -486,7 +454,15 @@ design_is_routed -verbose
 write_db $::env(RESULT)
 
 # TIMING ON EXTRACTED WIRES
-extract_to $reports/eco_slew_hold.spef
+# The via resistances are set for the extraction only.
+set_cut_resistances $cut_ohms
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set_cut_resistances $cut_ohms_read
+write_spef $reports/eco_slew_hold.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $reports/eco_slew_hold.spef
+}
 report_top_stage eco_slew_hold
 foreach pin $mended {
   puts [format "SLEW HOLD after %s: setup %.1f ps, hold %.1f ps as sign-off reads them" [get_full_name $pin] \
