@@ -868,8 +868,8 @@ area itself.
      - 150.93 um square (22,780)
    * - utilization
      - 60% at first placement
-     - 49.9% placed, 52.3% routed
-     - 51.8% placed, 54.0% routed expected
+     - 50.2% placed, 52.3% routed (first full pass)
+     - 51.6% placed, 54.0% routed expected
 
 The first full pass (the clean rebuild of commit d4631b4) routed 11,957 um2 of
 cells, taps and RAMs. At 54% that needs 22,143 um2 of core, 148.8 um square.
@@ -945,11 +945,12 @@ buffer              the inner pair back to back with the other half's
   above. A 16.2 um channel between the inner and the outer pair takes the
   inner pair's pins. A single column of four would have left no room above
   or below it.
-* No macro is within 8.64 um of the top and bottom edges, which leaves bands
-  of rows for port buffers and port registers.
+* No macro is within 8 um of the top and bottom edges (8.64 um at the bottom,
+  8.45 um above the trackers), which leaves bands of rows for port buffers
+  and port registers.
 * Rows are cut 1.08 um around every macro (halo). A soft placement blockage
   4 um deep in front of every macro pin wall keeps room for the hold buffers
-  on the RAM inputs (about five per input) and for pin access.
+  on the RAM inputs (about two per input) and for pin access.
 * Macro origins are on a 2.16 um grid in y, aligned to rows and M4 tracks.
 * Taps are placed every 25 um and as end caps.
 

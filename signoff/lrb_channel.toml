@@ -6,6 +6,13 @@ synth = "build/lrb_channel/synth/1_2_yosys.v"
 odb = "build/lrb_channel/final/final.odb"
 gds = "build/lrb_channel/final/final.gds"
 
+# The top samples the event ports only with their valid, so their reset values and idle
+# payload are checked on the partition alone.
+[[extra_bench]]
+top = "lrb_channel_tb"
+files = ["tb/lrb_tb_pkg.sv", "tb/lrb_channel_tb.sv"]
+plusargs = ["+test=partition_reset"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lrb_channel_func.sdc"]
