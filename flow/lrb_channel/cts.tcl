@@ -144,12 +144,75 @@ report_stage tree
 # The tree builder can leave a branch buffer far from its loads: in the fifth
 # route one branch net ran 77 um down the spine's flank to the PHY band of
 # pseudo-channel 1, reached its leaf buffers at 195 ps of slew, and clocked
-# 22 port registers 81 ps after the mean. No clock wire may run longer than
-# 60 um unbuffered; at the placement estimate this took the latest flop from
-# 334 to 326 ps and the worst sink slew from 103 to 56 ps, while a limit of
-# 50 um added buffers on sound branches (latest flop 362 ps) and one of 75 um
-# left that branch as it was (runs/partition_route_4.rst).
+# 22 port registers 81 ps after the mean (runs/partition_route_4.rst). No
+# clock wire may run longer than 60 um unbuffered where its loads see more
+# than 60 ps of slew. Elsewhere the buffer only adds a stage to one subtree:
+# on the 150.93 um outline four such buffers put 21 write-data registers
+# 40 ps behind the rest (runs/partition_outline_2.rst), so they are taken
+# out again.
+set slew_limit 60.0
+set steep_nets {}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "" && [get_property $pin slew_max] > $slew_limit} {
+      dict set steep_nets [$net getName] 1
+      break
+    }
+  }
+}
+puts "clock nets with load slew over $slew_limit ps: [join [dict keys $steep_nets]]"
+
 repair_clock_nets -max_wire_length 60
+
+proc wire_origin {inst before} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [dict exists $before [$driver getName]]} {
+      return $net
+    }
+    set inst $driver
+  }
+}
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst [wire_origin $inst $before]
+  }
+}
+foreach {inst origin} $added {
+  if {[dict exists $steep_nets [$origin getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  puts "long-wire buffer [$inst getName] taken out of [$origin getName]"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
