@@ -6,7 +6,8 @@ The plan was reviewed before design work began, against the requirements
 alone, by reviewers who had no part in it. Each finding came with a failing
 case, and the plan was changed as the fix column says. Rows R1 to R12 are the
 plan's review, and rows A to D a second review of the plan. Row E was found
-while the top level was designed.
+while the top level was designed. Rows G1 to G5 are a review of the outline
+change that sized the partition from the routed area of the first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +278,47 @@ against the requirements.
      - The partition registers ``rst_n`` once at its boundary, timed like the
        ``rty_`` paths. Reset edges are recounted in the specification.
      - signoff timing of the partition. Four-state reset simulation.
+   * - G1
+     - On the 150.93 um outline the tracker's top edge is 8.45 um from the
+       partition's top edge, inside the 8.64 um band the specification gave.
+     - minor
+     - The band is the floorplan script's 8 um, which rounds to 8.64 um at the
+       bottom on the 2.16 um macro grid and leaves 8.45 um above the trackers.
+       The specification states both.
+     - Floorplan check (macro bands, at least 8 um) on the placed and the
+       routed partition.
+   * - G2
+     - The top's two RAMs cover about 21 um in from partition 1's right corner
+       and partition 2's left corner, so the controller pins there cannot
+       reach the partition pins in a straight line on M3 and M4.
+     - minor
+     - None in the floorplan. Those nets route over the RAMs on M5 to M7, and
+       the specification says so.
+     - Top routing (0 violations) and signoff timing of the top.
+   * - G3
+     - The ``rty_``, ``log_`` and ``cfg_`` budget leaves 143 ps, so 30 ps of
+       uncertainty, 30 ps of OCV on the unshared clock and a capture clock
+       100 ps early would miss by 17 ps.
+     - minor
+     - None in the budget. The skew between a partition's port registers and
+       the top's registers that capture them is far below the 100 ps allowed
+       through the hierarchy, and these paths are timed flat with the real
+       clocks.
+     - Flat timing through the hierarchy (``check-flat-timing``).
+   * - G4
+     - The outline table paired a 49.9% placed figure from an earlier
+       placement with the first full pass's 52.3% routed, which implies
+       2.5 points of growth where the text derives 2.2.
+     - minor
+     - The first full pass placed at 50.2% (11,465 um2), which the table now
+       gives.
+     - Floorplan check (routed utilization 53.0 to 55.0%).
+   * - G5
+     - The specification reserved room for about five hold cells per RAM
+       input, 6,900 cells in all, which alone would move the routed
+       utilization by 2.3 points.
+     - minor
+     - Routes of the current RTL used 2,143 to 3,058 hold cells, about two per
+       RAM input, and the specification says so.
+     - Partition instance breakdown (``breakdown-lrb_channel``) and the floorplan
+       check on the routed partition.

@@ -983,8 +983,9 @@ so the channel between partitions is 11.07 um (12 um at most). The die is
   either side of the die centre, 19.44 um apart, pins facing each other.
 * Controller pins are on the top edge at exactly the x and layer of the
   matching partition pin, and PHY pins on the bottom edge likewise, so both
-  cross the top in straight lines. The retry lane leaves on the bottom edge
-  inside the middle channel. ``clk`` and ``rst_n`` are at the top-edge centre
+  cross the top in straight lines. Controller lines within about 21 um of the
+  middle channel route over the top's RAMs on M5 to M7 instead. The retry
+  lane leaves on the bottom edge inside the middle channel. ``clk`` and ``rst_n`` are at the top-edge centre
   above the middle channel, on M5.
 * The left edge carries ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,
   ``scan_en`` and ``scan_in`` on M4 in the strip, and the right edge
