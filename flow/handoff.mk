@@ -3,20 +3,23 @@ FLOW_HOME ?= /opt/orfs/flow
 LRB_BUILD ?= $(CURDIR)/build
 OPENROAD ?= openroad
 STA ?= sta
+PYTHON ?= python3
 CELL_LIST ?= $(LRB_BUILD)/celllist/dont_use.txt
+CELL_LIBRARY ?= $(LRB_BUILD)/celllist/cells.txt
 
 HANDOFF_DIR ?= $(LRB_BUILD)/handoff
 HANDOFF_LOGS ?= $(LRB_BUILD)/handoff_logs
 HANDOFF_CHANNEL_DIR ?= $(LRB_BUILD)/lrb_channel
 HANDOFF_TOP_DIR ?= $(LRB_BUILD)/lrb_top
 HANDOFF_CELL_LIST ?= $(CELL_LIST)
+HANDOFF_CELL_LIBRARY ?= $(CELL_LIBRARY)
 HANDOFF_THREADS ?= 2
-HANDOFF_CORNERS := slow fast
+HANDOFF_CORNERS := slow fast typical
 
 export FLOW_HOME
 
 .PHONY: handoff handoff-inputs handoff-copy handoff-pins-lrb_channel handoff-pins-lrb_top \
-  check-handoff-bad check-port-latency-bad
+  handoff-audit-lrb_channel handoff-audit-lrb_top check-handoff-bad check-port-latency-bad
 
 # FILES TAKEN AS THEY STAND
 # Source and name in the set, one pair a word. None of them is a
@@ -41,7 +44,8 @@ HANDOFF_TOP_FILES := \
 
 HANDOFF_SHARED_FILES := \
   $(CURDIR)/scripts/dont_use.py:celllist/dont_use.py \
-  $(HANDOFF_CELL_LIST):celllist/dont_use.txt
+  $(HANDOFF_CELL_LIST):celllist/dont_use.txt \
+  $(HANDOFF_CELL_LIBRARY):celllist/cells.txt
 
 HANDOFF_FILES := $(HANDOFF_CHANNEL_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_SHARED_FILES)
 
@@ -50,7 +54,8 @@ HANDOFF_EDGES_lrb_channel := top bottom
 HANDOFF_EDGES_lrb_top := top bottom left right
 HANDOFF_WRITTEN := \
   $(foreach level,lrb_channel lrb_top,$(foreach edge,$(HANDOFF_EDGES_$(level)),$(level)/$(level)_pins_$(edge).csv)) \
-  $(foreach level,lrb_channel lrb_top,$(level)/$(level)_clock_latency.csv)
+  $(foreach level,lrb_channel lrb_top,$(level)/$(level)_clock_latency.csv $(level)/$(level)_cell_audit.rpt) \
+  README.rst
 
 # INPUTS
 # Every input is listed before the target fails. The top is built on the
@@ -90,10 +95,25 @@ handoff-pins-lrb_channel handoff-pins-lrb_top: handoff-pins-%: handoff-copy
 	  status=$$?; grep "^PIN ORDER" $(HANDOFF_LOGS)/pins_$*.log; \
 	  [ $$status = 0 ] && tail -1 $(HANDOFF_LOGS)/pins_$*.log | grep -q "PASS$$"
 
+# ROUTED CELL AUDIT
+# Each level's netlist in the set against the list and library names in the
+# set, run from the set's folder so that the report names its own files.
+define audit_session
+cd $(1) && $(PYTHON) $(CURDIR)/scripts/cell_audit.py --dont-use celllist/dont_use.txt --cells celllist/cells.txt \
+  $(2)=$(2)/$(2).v > $(2)/$(2)_cell_audit.rpt 2>&1; \
+  status=$$?; grep "^  \(standard cells\|SLVT share\|off-list\|FAIL\)" $(2)/$(2)_cell_audit.rpt; \
+  [ $$status = 0 ] && tail -1 $(2)/$(2)_cell_audit.rpt | grep -qx "CELL AUDIT PASS"
+endef
+
+handoff-audit-lrb_channel handoff-audit-lrb_top: handoff-audit-%: handoff-copy
+	@echo "cell audit $* -> $(HANDOFF_DIR)/$*/$*_cell_audit.rpt"
+	@$(call audit_session,$(HANDOFF_DIR),$*)
+
 # PORT CLOCK LATENCY
 # One sta session a level and corner, from the copied netlists and SPEF. The
 # top is read flat, with the partition's netlist and SPEF at each copy.
 # A session runs HANDOFF_THREADS threads, so make -j2 keeps to four.
+# The kit gives the RAMs a typical view only, which every corner loads.
 define latency_session
 	@echo "port latency $(1) $(2) -> $(HANDOFF_LOGS)/latency_$(1)_$(2).log"
 	@env FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) CORNER=$(2) SDC=$(HANDOFF_DIR)/$(1)/$(1)_func.sdc \
@@ -116,14 +136,19 @@ $(HANDOFF_CHANNEL_RUNS): handoff-latency-lrb_channel-%: handoff-copy
 $(HANDOFF_TOP_RUNS): handoff-latency-lrb_top-%: handoff-copy
 	$(call latency_session,lrb_top,$*)
 
-# SET AND MANIFEST
-handoff: handoff-pins-lrb_channel handoff-pins-lrb_top $(HANDOFF_CHANNEL_RUNS) $(HANDOFF_TOP_RUNS)
+# SET, NOTES AND MANIFEST
+# The notes take their sign-off status from doc/handoff_notes.rst and their
+# figures from the set, and fail on a report or table that they cannot read.
+handoff: handoff-pins-lrb_channel handoff-pins-lrb_top handoff-audit-lrb_channel handoff-audit-lrb_top \
+  $(HANDOFF_CHANNEL_RUNS) $(HANDOFF_TOP_RUNS)
 	@for level in lrb_channel lrb_top; do \
 	  head -1 $(HANDOFF_LOGS)/latency_$${level}_slow.csv > $(HANDOFF_DIR)/$$level/$${level}_clock_latency.csv; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    tail -n +2 $(HANDOFF_LOGS)/latency_$${level}_$$corner.csv >> $(HANDOFF_DIR)/$$level/$${level}_clock_latency.csv; \
 	  done; \
 	done
+	@$(PYTHON) scripts/handoff_notes.py --set $(HANDOFF_DIR) --status doc/handoff_notes.rst \
+	  --repository $(CURDIR) --source $(HANDOFF_CHANNEL_DIR) --source $(HANDOFF_TOP_DIR)
 	@missing=0; \
 	for name in $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pair)))) $(HANDOFF_WRITTEN); do \
 	  if [ ! -s $(HANDOFF_DIR)/$$name ]; then echo "HANDOFF missing from the set: $$name"; missing=1; fi; \
@@ -138,8 +163,9 @@ handoff: handoff-pins-lrb_channel handoff-pins-lrb_top $(HANDOFF_CHANNEL_RUNS) $
 
 # BAD INPUTS
 # The set must fail with the top's database missing, the pin tables with a
-# pin on an edge that should have none, and the latency table on a netlist
-# with a port that reaches no register.
+# pin on an edge that should have none or a port without a pseudo-channel
+# rule, the audit on a netlist with one don't-use cell, and the latency table
+# on a netlist with a port that reaches no register.
 HANDOFF_BAD := $(HANDOFF_LOGS)/bad
 
 check-handoff-bad:
@@ -150,7 +176,26 @@ check-handoff-bad:
 	! env DB=$(HANDOFF_CHANNEL_DIR)/final/final.odb PREFIX=$(HANDOFF_BAD)/pins EDGES=top \
 	  $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/pin_order.tcl > $(HANDOFF_BAD)/pins.log 2>&1
 	grep -q "PIN ORDER lrb_channel FAIL: .* is on the bottom edge, which should carry no pins" $(HANDOFF_BAD)/pins.log
-	@echo "the hand-off fails on a missing database and on a pin off its edges, as it must"
+
+	printf '%s\n' 'read_db $(HANDOFF_CHANNEL_DIR)/final/final.odb' \
+	  '[[ord::get_db_block] findBTerm rst_n] rename reset_n' 'write_db $(HANDOFF_BAD)/renamed.odb' \
+	  > $(HANDOFF_BAD)/rename.tcl
+	$(OPENROAD) -no_init -no_splash -exit -threads 1 $(HANDOFF_BAD)/rename.tcl > $(HANDOFF_BAD)/rename.log 2>&1
+	! env DB=$(HANDOFF_BAD)/renamed.odb PREFIX=$(HANDOFF_BAD)/renamed EDGES="top bottom" \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/pin_order.tcl > $(HANDOFF_BAD)/renamed.log 2>&1
+	grep -q "PIN ORDER lrb_channel FAIL: reset_n has no pseudo-channel rule" $(HANDOFF_BAD)/renamed.log
+	rm -f $(HANDOFF_BAD)/renamed.odb
+
+	mkdir -p $(HANDOFF_BAD)/audit/celllist $(HANDOFF_BAD)/audit/lrb_channel
+	cp $(HANDOFF_CELL_LIST) $(HANDOFF_BAD)/audit/celllist/dont_use.txt
+	cp $(HANDOFF_CELL_LIBRARY) $(HANDOFF_BAD)/audit/celllist/cells.txt
+	sed '0,/^ BUFx4_ASAP7_75t_R /s// BUFx2_ASAP7_75t_R /' $(HANDOFF_CHANNEL_DIR)/final/final.v \
+	  > $(HANDOFF_BAD)/audit/lrb_channel/lrb_channel.v
+	! ( $(call audit_session,$(HANDOFF_BAD)/audit,lrb_channel) )
+	grep -q "^    BUFx2_ASAP7_75t_R  *1  don't-use$$" $(HANDOFF_BAD)/audit/lrb_channel/lrb_channel_cell_audit.rpt
+	grep -qx "CELL AUDIT FAIL" $(HANDOFF_BAD)/audit/lrb_channel/lrb_channel_cell_audit.rpt
+	@echo "the hand-off fails on a missing database, a pin off its edges, a port without a pseudo-channel" \
+	  "and a don't-use cell in a netlist, as it must"
 
 check-port-latency-bad:
 	rm -rf $(HANDOFF_BAD)/latency* && mkdir -p $(HANDOFF_BAD)

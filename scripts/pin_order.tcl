@@ -18,6 +18,47 @@ proc microns {value origin} {
   format %.3f [ord::dbu_to_microns [expr {$value - $origin}]]
 }
 
+# PSEUDO-CHANNEL OF A PORT
+# Ports named *_pcN_* belong to pseudo-channel N, numbered 0 and 1 in the
+# partition and 0 to 7 at the top, where partition u_channelC carries 2C and
+# 2C+1. Clock, reset, scan, configuration, ring and retry-lane ports serve
+# both or all of them. A port that matches neither rule fails the table.
+if {$level eq "lrb_channel"} {
+  set pseudo_channels 2
+  set shared_ports {clk rst_n scan_en scan_in scan_out cfg_*}
+  set header "pseudo_channel"
+} elseif {$level eq "lrb_top"} {
+  set pseudo_channels 8
+  set shared_ports {clk rst_n scan_en scan_in scan_out ring_* phy_rty_*}
+  set header "partition,pseudo_channel"
+} else {
+  fail "no pseudo-channel rule for level $level"
+}
+
+proc channel_fields {name} {
+  global level pseudo_channels shared_ports header block
+  set base [regsub {\[[0-9]+\]$} $name ""]
+  if {[regexp {^[a-z]+_pc([0-9]+)_} $base -> number]} {
+    if {$number >= $pseudo_channels} {
+      fail "$name names pseudo-channel $number, but $level has $pseudo_channels"
+    }
+    if {$level eq "lrb_channel"} {
+      return [list $number]
+    }
+    set partition u_channel[expr {$number / 2}]
+    if {[$block findInst $partition] eq "NULL"} {
+      fail "$name belongs to $partition, which is not in the database"
+    }
+    return [list $partition $number]
+  }
+  foreach pattern $shared_ports {
+    if {[string match $pattern $base]} {
+      return [lrepeat [llength [split $header ,]] shared]
+    }
+  }
+  fail "$name has no pseudo-channel rule"
+}
+
 # PINS BY EDGE
 # A pin belongs to the die edge that its shape touches. Supply pins are the
 # partition's straps and the top's bump sites, which the grid documents give.
@@ -56,7 +97,8 @@ foreach bterm [$block getBTerms] {
   set y [microns [expr {([$box yMin] + [$box yMax]) / 2}] $die_y]
   set along [expr {$edge in {top bottom} ? $x : $y}]
   set direction [string tolower [$bterm getIoType]]
-  dict lappend rows $edge [list $along $name $edge [[$box getTechLayer] getName] $x $y $direction]
+  dict lappend rows $edge [list $along $name $edge [[$box getTechLayer] getName] $x $y $direction \
+    {*}[channel_fields $name]]
 }
 
 # ONE FILE AN EDGE
@@ -69,15 +111,18 @@ foreach edge $edges {
   set ordered [lsort -real -index 0 [dict get $rows $edge]]
   set path ${prefix}_$edge.csv
   set channel [open $path.new w]
-  puts $channel "name,edge,layer,x_um,y_um,direction"
+  puts $channel "name,edge,layer,x_um,y_um,direction,$header"
   set layers {}
+  set groups {}
   foreach row $ordered {
     puts $channel [join [lrange $row 1 end] ,]
     dict incr layers [lindex $row 3]
+    dict incr groups [lindex $row end]
   }
   close $channel
   file rename -force $path.new $path
-  puts [format "PIN ORDER %s %-6s %5d pins from %.3f to %.3f um, layers %s" $level $edge \
-    [llength $ordered] [lindex $ordered 0 0] [lindex $ordered end 0] $layers]
+  puts [format "PIN ORDER %s %-6s %5d pins from %.3f to %.3f um, layers %s, pseudo-channels %s" $level $edge \
+    [llength $ordered] [lindex $ordered 0 0] [lindex $ordered end 0] $layers \
+    [join [lmap {group count} [lsort -dictionary -stride 2 -index 0 $groups] { string cat $group : $count }]]]
 }
 puts "PIN ORDER $level PASS"
