@@ -886,10 +886,10 @@ of the same RTL differed by 0.1 point (2,780 to 3,058 hold cells), so a point
 either way is ten times the spread seen, and the previous 153.36 um outline,
 at 52.3% routed, fails.
 
-The placed partition holds about 42,000 instances (6,754 flops, 2,646 port
+The placed partition holds about 42,000 instances (6,782 flops, 2,646 port
 buffers). Tie cells are shared. After placement each tied input gets a tie
 cell beside it, and a tie then keeps up to eight loads whose own ties stood
-within 4 um of it, which takes the partition from 840 tie cells to 115 (the
+within 4 um of it, which takes the partition from 840 tie cells to 113 (the
 write-mask pins of each register file and the port buffers of outputs tied
 low sit side by side). The clock tree and 2,000 to 3,000 hold cells bring the
 partition to about 48,000, against the limit of 52,000.
@@ -910,14 +910,14 @@ On the 150.93 um outline each half of an edge has 1,328 to 1,352 slots (about
      - total
    * - bottom
      - PHY
-     - 766
-     - 542
+     - 911
+     - 397
      - 1,308
    * - top
      - controller, and at the centre ``clk``, ``rst_n``, scan, ``rty_``,
        ``log_`` and ``cfg_``
-     - 840
-     - 499
+     - 940
+     - 399
      - 1,339
 
 Pseudo-channel 0 is in the left half and 1 in the right, as mirror images.
@@ -980,16 +980,19 @@ so the channel between partitions is 11.07 um (12 um at most). The die is
   with 4.32 um of rows under them for the PHY port buffers.
 * A strip 47.79 um deep along the top edge holds the top's logic and the
   controller port buffers. The error-log RAM (MY) and the retry-queue RAM sit
-  either side of the die centre, 19.44 um apart, pins facing each other.
+  either side of the die centre, each 19.44 um from it, pins facing each
+  other.
 * Controller pins are on the top edge at exactly the x and layer of the
   matching partition pin, and PHY pins on the bottom edge likewise, so both
   cross the top in straight lines. Controller lines within about 21 um of the
   middle channel route over the top's RAMs on M5 to M7 instead. The retry
-  lane leaves on the bottom edge inside the middle channel. ``clk`` and ``rst_n`` are at the top-edge centre
-  above the middle channel, on M5.
-* The left edge carries ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,
-  ``scan_en`` and ``scan_in`` on M4 in the strip, and the right edge
-  ``ring_out_*`` and ``scan_out``.
+  lane leaves on the bottom edge inside the middle channel. ``clk`` and
+  ``rst_n`` are at the top-edge centre above the middle channel, on M5.
+* The left edge carries ``ring_clk``, ``ring_rst_n``, ``ring_in_*`` and
+  ``scan_en`` on M4 in the strip, and the right edge ``ring_out_*``. Each
+  chain's ``scan_in`` and ``scan_out`` stand together on the edge nearer its
+  logic: chains 0 to 15 (partitions 0 and 1), 32 and 34 on the left, the
+  others on the right.
 * Signals route up to M7, and over the partitions on M7 only.
 
 The top has 10,013 signal ports, of which 4,656 controller and 5,232 PHY
@@ -1171,10 +1174,10 @@ Scan
 The design is full scan with clock gating. Each partition has eight chains
 (``scan_in[7:0]``, ``scan_out[7:0]``). After placement each flop is swapped
 for the scan flop of the same threshold voltage (SDFHx2 at the least, since
-SDFHx1 is off the list), and the 6,754 flops are stitched by location into
-chains of 844 or 845, each down and up one of eight vertical strips with an
+SDFHx1 is off the list), and the 6,782 flops are stitched by location into
+chains of 847 or 848, each down and up one of eight vertical strips with an
 equal share of the flops. Shift runs at 10 ns on both clocks, so a partition
-chain shifts in 845 cycles, 8.45 us.
+chain shifts in 848 cycles, 8.48 us.
 
 The top has 35 chains: bits 8C to 8C+7 of ``scan_in`` and ``scan_out`` are
 partition C's chains, 32 and 33 the top's core chains on ``clk`` (1,017 and

@@ -1,0 +1,97 @@
+Partition on the 54% outline
+============================
+
+The first full pass routed the partition at 52.3% of a 151.2 um core. We sized
+the outline again from that routed area (11,957 um2 at 54%) to a 148.77 um
+core, 150.93 um die, 22,780 um2 (specification, section Floorplan), and shared
+tie cells between neighbouring loads. Both levels were then rebuilt by ``make
+signoff`` in a clone of the repository with an empty HOME.
+
+Placement
+---------
+
+Pins fit with room to spare: each half of an edge has 1,328 to 1,352 slots for
+at most 670 pins. Sharing tie cells took the partition from 840 to 113 (each
+keeps up to eight loads within 4 um), which are the write masks of the ten
+register files, the trackers' unused data bits and 144 constant event outputs
+that synthesis kept apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - core (um)
+     - design area (um2)
+     - utilization
+     - setup WNS at SS (ps)
+   * - first full pass (d4631b4)
+     - 151.20
+     - 11,465
+     - 50.2%
+     - +60.8
+   * - new outline, one tie per pin
+     - 148.77
+     - 11,461
+     - 51.8%
+     - +94.9
+   * - new outline, shared ties
+     - 148.77
+     - 11,430
+     - 51.6% (53.8% expected routed)
+     - +94.9
+
+Clock tree
+----------
+
+The tree itself came out better than on the old outline (slow-corner flop
+skew 61.6 against 83.2 ps at the placement estimate), but the long-wire
+repair that follows it made it worse:
+
+::
+
+    STAGE tree clock slow flop sinks 6782 insertion 251.5 to 313.1 skew 61.6
+    STAGE long_wires clock slow flop sinks 6782 insertion 240.1 to 352.5 skew 112.4
+
+Global routing of that tree read 122.4 ps of skew at SS, which no hierarchy
+budget of 100 ps can hold, so the run was stopped in detailed routing. The 21
+latest flops were write-data input registers of pseudo-channel 0
+(``u_wr_path/input_data``), 346 to 352 ps against 323 ps for the rest of
+their gated tree. Their clock path had two buffers that the 60 um wire limit
+had added, each about 26 ps at SS, on nets whose loads saw 31.6 and 41.8 ps of
+slew without them:
+
+::
+
+    max_length7033/Y (BUFx3_ASAP7_75t_SL)   26.5   on clknet_1_1__leaf_clk (80.5 um, 31.6 ps)
+    wire7034/Y (BUFx4f_ASAP7_75t_SL)        26.5   on ..u_pc0.u_wr_path/input_clk (88.5 um, 41.8 ps)
+
+The limit exists for a branch net whose loads saw 195 ps of slew (sixth
+route). On this tree two nets had loads over 60 ps, the root net (91.4 ps)
+and ``clknet_5_24_0_clk_regs`` (97.8 ps, the same branch as in the sixth
+route), and four others were buffered for length alone. The stage now keeps a
+long-wire buffer only on a net whose loads saw more than 60 ps before the
+repair, and takes the others out again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement estimate, SS
+     - flops (ps)
+     - skew (ps)
+     - worst sink slew (ps)
+   * - tree
+     - 251.5 to 313.1
+     - 61.6
+     - 88.3
+   * - every wire over 60 um buffered (6 buffers)
+     - 240.1 to 352.5
+     - 112.4
+     - 53.4
+   * - only nets over 60 ps buffered (2 buffers)
+     - 240.1 to 305.4
+     - 65.3
+     - 53.4
+
+At global routing the kept tree read 76.2 ps of skew at SS (85.2 ps on the old
+outline), no overflow, and after repair setup +39.8 ps at SS and hold +2.0 ps
+at FF with 46,646 cells (47,811 on the old outline).
