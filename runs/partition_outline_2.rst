@@ -95,3 +95,29 @@ repair, and takes the others out again.
 At global routing the kept tree read 76.2 ps of skew at SS (85.2 ps on the old
 outline), no overflow, and after repair setup +39.8 ps at SS and hold +2.0 ps
 at FF with 46,646 cells (47,811 on the old outline).
+
+Detailed route and ECO
+----------------------
+
+Detailed routing of the kept tree ended with no violations, and the flow's
+extraction read setup +8.9 ps at SS and hold +3.3 ps at FF (the old outline's
+route read -26.0 and -4.2 ps before its ECO), with 71.2 ps of flop skew at SS.
+
+The ECO stage added two slew buffers and four hold cells and moved five clock
+sinks to nearer leaves (21 nets to route again), then stopped in the
+incremental detailed route:
+
+::
+
+    Completing 30% with 91 violations.
+    [ERROR DRT-1231] Pin u_pc0.u_rd_path/u_completion.entry_0\[188\]$_SDFF_PN0_/SE does not have access point
+    Error: eco.tcl, 243 DRT-1231
+
+The pin's net (``net6089``, 56 pins of the scan-enable tree) was not among the
+21, the flop and its neighbours stood where they had in the routed database,
+and no new cell was within 20 um of it. ``pin_access`` in the same state, with
+the wires kept or taken up, gave the pin its one preferred access point, and
+the incremental route stopped at the same place with ``-min_access_points 4``
+(``-no_pin_access`` crashed). The ECO now takes up every signal wire after its
+incremental global route and routes the whole design again on the guides,
+which every net but the 56 without pins to join still holds.

@@ -108,12 +108,20 @@ proc is_register {iterm} {
   return [expr {[string match *DF* [$master getName]] && [$iterm isInputSignal]}]
 }
 
+# Only leaves that clock registers qualify. The leaves of the root tree
+# that feed the clock gates are three stages earlier: a flop moved there on
+# the 150.93 um outline arrived 67 ps before every other.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf* [$inst getName]]} {
     continue
   }
-  dict lappend leaves [tree_of $inst] $inst
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[is_register $iterm]} {
+      dict lappend leaves [tree_of $inst] $inst
+      break
+    }
+  }
 }
 
 set moved_nets {}
@@ -142,7 +150,7 @@ foreach net [$block getNets] {
     if {!$branch && $distance <= $limit} {
       continue
     }
-    set tree [expr {[string match clkbuf* [$driver getName]] ? [tree_of $driver] : "root"}]
+    set tree [tree_of $driver]
     if {![dict exists $leaves $tree]} {
       continue
     }
@@ -237,16 +245,6 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 global_connect
 
 # DETAILED ROUTE
-# The whole design is routed again on its guides. On the 150.93 um outline
-# the incremental route stopped (DRT-1231) on a scan-enable pin of a net that
-# the ECO had not touched, which pin access in the same state still reached
-# (runs/partition_outline_2.rst).
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 detailed_route \
   -output_drc $reports/eco_drc.rpt \
   -or_seed 7 \

@@ -119,12 +119,18 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
   left the detailed route with over a million violations
   ([runs/clean_rebuild_2.rst](runs/clean_rebuild_2.rst)). On both layouts
   probed, via resistance moved the port paths' hold by under 0.5 ps.
-- Mutant survivors. Partition draw: the reset values of `accept_tag` bit 2
-  and of `log_seq` bit 5, which never reach a port (each register loads at
-  the same edge as its valid). Top draw: `state == FREE` bit 2 and
-  `state == DECODE` stuck at 1 in the read slots, with no port-visible
-  difference, and bit 31 of a CORRECTED counter, which only saturation after
-  about 2^29 cycles reaches and the bench cannot preset.
+- Mutant survivors. Partition draw: the reset value of `accept_tag` bit 2,
+  which is only ever written to the tracker together with a new tag, so it
+  reaches no port. The reset value of `log_seq` bit 5 shows only at the
+  partition's own `log_pcP_seq` while `log_pcP_valid` is low, which the top
+  never samples: the partition-only bench run (`lrb_channel_tb`,
+  test=partition_reset) kills it, but sign-off's release bar counts the
+  design's own bench alone, where it survives. Top draw: `state == FREE` bit 2
+  (a read is only ever allocated at the tail slot, which is always free) and
+  `state == DECODE` stuck at 1 (a decode result exists only for a slot in
+  DECODE), with no port-visible difference, and bit 31 of a CORRECTED
+  counter, which only about 2^29 cycles of corrections reach and the bench
+  cannot preset.
 - The retry queue never holds more than two requests, because push and pop
   are both one a cycle (review row E), so its full-queue hold is never
   exercised from the ports.
@@ -160,7 +166,11 @@ input: the cell-list audit and SLVT share of the routed netlists
 (`check-scan-shift-lrb_channel`, `-lrb_top`), flat timing of both levels in
 both modes at SS and FF (`check-flat-timing`), insertion and skew through the
 hierarchy at each corner (`check-clock-hierarchy`), the top's bump sites
-in its sign-off configuration (`check-bump-sources`), and the top's IR drop
-with each partition's power spread over its area (`check-ir-spread`).
+in its sign-off configuration (`check-bump-sources`), the top's IR drop
+with each partition's power spread over its area (`check-ir-spread`), and
+the routed partition's instances by function (`breakdown-lrb_channel`). The
+floorplan check holds the partition's routed utilization to 54% within one
+point and must fail on the previous, larger outline
+(`check-floorplan-large`).
 
 `build/` holds every generated file and is never committed.
