@@ -245,6 +245,16 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 global_connect
 
 # DETAILED ROUTE
+# The whole design is routed again on its guides. On the 150.93 um outline
+# the incremental route stopped (DRT-1231) on a scan-enable pin of a net that
+# the ECO had not touched, which pin access in the same state still reached
+# (runs/partition_outline_2.rst).
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 detailed_route \
   -output_drc $reports/eco_drc.rpt \
   -or_seed 7 \
