@@ -1077,6 +1077,12 @@ is 25 fF, too much to hang bare on a leaf net. The tree uses SLVT buffers
 35% cap. Hold is repaired with 10 ps of margin at both corners, because a
 partition's hold was 4 to 6 ps worse in flat timing than alone.
 
+After the tree is built, a clock wire longer than 60 um gets a buffer only
+where its loads see more than 60 ps of slew, since a buffer elsewhere adds a
+stage to one subtree and nothing else. In the ECO a flop more than 20 um from
+its driver, or on a net that also drives buffers, moves to the nearest leaf
+net of its own gated or free tree that clocks registers.
+
 The first partition tree reached every one of its 6,768 sinks in 259 to 289 ps
 at the slow corner, within the 300 ps share, with 30 ps of skew, and hold
 repair took 1,482 hold cells. These figures include the RAM clock pins and rest
