@@ -16,7 +16,7 @@ set partition_height [ord::dbu_to_microns [$partition getHeight]]
 # pitch of a whole number of 2.16 um steps keeps every copy's M5 straps and
 # pins on one grid.
 set band 6.48
-set strip 47.52
+set strip 49.68 ;# RAM clearance 4.32, RAM 42.0, 3.36 to the edge
 set side 4.32
 set step 2.16
 set channel [expr {floor(($partition_width + 12.0) / $step) * $step - $partition_width}]
@@ -70,7 +70,12 @@ foreach inst $partitions {
 # The RAMs stand nearly the strip's full height. With 13 um between them, the
 # clock gates of the log's event FIFOs landed there, and their nets found no
 # room on M4 to M7 among the RAMs' pin wiring (3 ns of slew at global route).
+# Their bottom edge stays at least 4.32 um above the partitions, so that the
+# partition clock trunk in the first row and the M6 straps beside it pass
+# under them. At 2.43 um the trunk's root net was routed 46 um up and over
+# the log RAM, and the partition clock pins spread by 50 ps at global route.
 set strip_bottom [expr {$band + $partition_height}]
+set ram_bottom [expr {ceil(($strip_bottom + 4.32) / $step) * $step}]
 set gap 19.44
 set log_ram [instances_of fakeram_256x64]
 set queue [instances_of fakeregfile_128x64]
@@ -81,7 +86,10 @@ foreach {inst side_sign orient} [list $log_ram -1 MY $queue 1 R0] {
   set master [$inst getMaster]
   set width [ord::dbu_to_microns [$master getWidth]]
   set height [ord::dbu_to_microns [$master getHeight]]
-  set y [expr {floor(($strip_bottom + ($die_height - $strip_bottom - $height) / 2.0) / $step) * $step}]
+  set y $ram_bottom
+  if {$y + $height > $die_height - 3.24} {
+    error "[$inst getName] reaches [expr {$y + $height}] um in a die $die_height um high"
+  }
   if {$side_sign < 0} {
     set x [expr {$centre - $gap - $width}]
   } else {
