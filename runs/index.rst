@@ -398,6 +398,50 @@ not the sign-off command's.
      - 0 (sign-off)
      - 21,875 plus four partitions (945 hold cells, SLVT 1.6%)
      - SIGNOFF OPEN, only the ir tool row; clock-pin slew 48.2 ps at TT; flat timing passes (func SS setup +4.2, func FF hold +4.2); skew through the hierarchy 84.1 ps at SS; IR 2.13%/2.14% by sign-off, 1.04% spread
+   * - 150.93 um outline, every long clock wire buffered (stopped)
+     - lrb_channel
+     - 06c902f to a283faa, make in a clone
+     - global route; detailed route stopped
+     - -58.9 (global, before repair)
+     - -192.4
+     - +1.4
+     - 0
+     - not reached
+     - 46,290
+     - flop skew at SS 122.4 ps at global route: four long-wire buffers on nets whose loads saw under 60 ps put 21 write-data registers 40 ps late
+   * - 150.93 um outline, incremental ECO route (stopped twice)
+     - lrb_channel
+     - 04a1432 and 25c3219
+     - detailed route (0 violations); ECO's incremental route
+     - +8.9 (routed)
+     - 0
+     - +3.3 (routed)
+     - 0
+     - DRT-1231 stop
+     - 46,646
+     - ECO stopped on an untouched scan-enable pin without an access point, with either set of ECO changes; the first set also moved a flop to a clock-gate leaf (67 ps early)
+   * - 150.93 um outline, ECO with a whole reroute
+     - lrb_channel
+     - 3c722dc, make in a clone
+     - ECO, fill, GDS, views, whole sign-off with --record (SIGNOFF PASS, 27 pass, goal met)
+     - +13.7 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 0
+     - 0 (sign-off, 52 of 256 windows)
+     - 46,650 (2,331 hold cells, 113 tie cells, SLVT 2.1%)
+     - die 22,780 um2 (goal 22,800); routed utilization 53.7%; port skew 31.8 ps; clock-pin slew 17.3 ps at TT; IR 0.378%; coverage 100/100; mutants 96.7%; scan shift 8 of 8; audit 0 off-list
+   * - top on the 150.93 um partition, strip 47.79 um (stopped)
+     - lrb_top
+     - 3c722dc, make in a clone
+     - global route and its repair; stopped
+     - -144.3 (global, before repair)
+     - -2,909.7
+     - -46.5 (2,656 endpoints at repair)
+     - 0
+     - not reached
+     - 21,818
+     - partition clock pins 223.4 to 273.1 ps at SS (1.7 ps apart at the tree): the trunk's root net routed 46 um up over the log RAM, whose bottom stood 2.43 um above the partitions
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of
@@ -425,4 +469,6 @@ Records:
 * `Clock-pin slew and hold stages in the top's finish <top_route_7.rst>`_
 * `Clean rebuild of commit d4631b4 by make signoff <clean_rebuild_1.rst>`_
 * `Hold stage read as sign-off reads it: the clean rebuild with only the IR row open <clean_rebuild_2.rst>`_
+* `Partition on the 54% outline <partition_outline_2.rst>`_
+* `Partition size by function <partition_size.rst>`_
 * Worst paths at placement: ``lrb_channel_place_paths.txt``, ``lrb_top_place_paths.txt``; the top's routed worst paths: ``lrb_top_route_paths.txt``

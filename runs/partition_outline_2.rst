@@ -118,6 +118,81 @@ The pin's net (``net6089``, 56 pins of the scan-enable tree) was not among the
 and no new cell was within 20 um of it. ``pin_access`` in the same state, with
 the wires kept or taken up, gave the pin its one preferred access point, and
 the incremental route stopped at the same place with ``-min_access_points 4``
-(``-no_pin_access`` crashed). The ECO now takes up every signal wire after its
-incremental global route and routes the whole design again on the guides,
-which every net but the 56 without pins to join still holds.
+(``-no_pin_access`` crashed).
+
+The same run showed a second fault. The ECO moved ``u_pc1.phy_restart``, a
+flop 44 um from the long-wire buffer that drives it, to the nearest leaf of
+what it took for the root tree, and that leaf clocks the clock gates, three
+stages early (flop insertion 156.3 to 289.1 ps at SS after the ECO). A sink
+now moves only to a leaf that clocks registers, in the tree found by tracing
+its driver, and the flop went to a register leaf 26.5 um away. The
+incremental route then stopped on the same scan-enable pin again, so the ECO
+takes up every signal wire after its incremental global route and routes the
+whole design again on the guides, which every net with pins to join still
+holds. That costs about 40 minutes at 8 threads.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first full pass (153.36 um)
+     - 150.93 um outline
+   * - die (um2)
+     - 23,519
+     - 22,780 (goal 22,800)
+   * - routed utilization
+     - 52.3%
+     - 53.7% (window 53.0 to 55.0%)
+   * - standard cells
+     - 47,829 (840 tie cells)
+     - 46,650 (113 tie cells)
+   * - setup at SS, hold at FF (sign-off)
+     - +4.1, +3.6 ps
+     - +13.7, +7.0 ps
+   * - flop skew at SS (flow's extraction)
+     - 78.5 ps
+     - 67.4 ps
+   * - port skew, clock-pin slew at TT
+     - 41.9, 23.1 ps
+     - 31.8, 17.3 ps
+   * - IR drop
+     - 0.387%
+     - 0.378%
+   * - sign-off
+     - SIGNOFF PASS, 28 pass
+     - SIGNOFF PASS, 27 pass (record written, not compared)
+
+The whole run read:
+
+::
+
+    PASS  goals        1 of 1 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS lrb_channel: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check was not applicable because that run's clone had no shared lock
+folder beside it, and later runs compare it. The project's checks on the same
+database passed: scan shift 8 of 8 chains, the floorplan check (53.7%), the
+cell audit (0 off-list, SLVT 2.1%), the breakdown by function and the reset
+check, each with its bad-input target failing as it must.
+
+Top on the new partition
+------------------------
+
+The top was placed and clocked on the new partition's views (die 645.57 x
+205.20 um). At the tree the four partition clock pins were 1.7 ps apart at
+SS, and at global route 223.4 to 273.1 ps. The trunk's root net, from the die
+centre to the first repeater of each arm, was routed from y = 157.3 up to
+204.1 um, over the error-log RAM. That RAM stood 2.43 um above the partitions,
+with the strip's M6 supply straps (157.96 to 158.63 um) in the trunk's row
+beside it. On the old outline the same nets stayed within 159.6 to 173.3 um,
+with the RAM 2.16 um above the partitions and the straps clear of the trunk.
+Hold repair then faced 2,656 endpoints at -46.5 ps, and the run was stopped.
+The RAMs now stand at least 4.32 um above the partitions, which makes the
+strip 49.68 um and the die 207.36 um high.
