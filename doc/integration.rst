@@ -4,19 +4,18 @@ Integration notes
 The block ``lrb_top`` is the link-ECC write-replay and read-retry buffer of
 four HBM4 channels (eight pseudo-channels), clocked at 1.06 GHz (943 ps). The
 chip places 64 copies between its memory controllers and PHYs. Each copy is
-645.57 x 205.20 um and holds four instances of the hardened partition
+645.57 x 207.36 um and holds four instances of the hardened partition
 ``lrb_channel``, 150.93 um square, in a row along the bottom (PHY) edge with
 11.07 um channels between them. The top's own logic, its two RAMs and the
-controller port buffers fill a strip 47.79 um deep along the top (controller)
+controller port buffers fill a strip 49.95 um deep along the top (controller)
 edge (specification, section Floorplan).
 
-The block is not signed off (section `Open items`_). Figures from runs are
-those of the landed layouts, as the README gives them: the partition's sixth
-route with its fifth ECO, and the top's clean rebuild (run records "Sixth
-route of the partition" and "Hold stage read as sign-off reads it"). Both
-were built on the previous outline, with 153.36 um partitions in a
-654.48 x 207.36 um top, and will be replaced by the run on the present
-outline. Figures that rest on the RAMs' abstract views are marked as
+The block is not signed off (section `Open items`_). Partition figures
+are from its build on the present 150.93 um outline (run record "Partition
+on the 54% outline"). Top figures, and figures through the hierarchy, are
+from the top's clean rebuild on the previous outline, with 153.36 um
+partitions in a 654.48 x 207.36 um top (run record "Hold stage read as
+sign-off reads it"), until the top is rebuilt on the present partition. Figures that rest on the RAMs' abstract views are marked as
 estimates. The kit gives the RAMs a typical view only, which every corner
 loads, with their arcs derated by 10%, and the IR analysis takes each RAM at
 the power that the specification gives it (section Memories).
@@ -191,7 +190,7 @@ PHY and 5.0 ns for the ring) count from the mean clock arrival at the block's
 registers at each corner. The constraints take the register nearest that
 mean as their reference (``at_mean_arrival``), and sign-off holds the
 registers on port paths within 47 ps (5% of the period) of it. In the
-partition's sign-off run they lie within 41.9 ps. So the budgets hold as
+partition's sign-off run they lie within 31.8 ps. So the budgets hold as
 written only when the controller's and the PHY's interface registers are
 clocked at the same time as the block's port registers.
 
@@ -320,7 +319,7 @@ analysis run again with its own sites.
      - landed layouts (estimate)
    * - partition, sign-off
      - 0.4%
-     - 0.387%
+     - 0.378%
    * - top, sign-off
      - 1.6%
      - 2.14%, open as a tool limit
@@ -498,7 +497,7 @@ A partition has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]`` at the
 centre of its top edge. The flops are stitched by location after placement,
 and the chain lists are written to ``build/lrb_channel/place/scan_chains.txt``
 and ``build/lrb_top/place/scan_chains.txt``. The specification, section Scan,
-gives their lengths, 844 or 845 flops in a partition chain, 1,017 and 1,018
+gives their lengths, 847 or 848 flops in a partition chain, 1,017 and 1,018
 in the top's core chains and 154 in the ring chain.
 
 The chains invert, because the kit's scan flop has only a QN output. A chain
@@ -607,10 +606,11 @@ on them.
 Open items
 ----------
 
-The partition reads SIGNOFF PASS in its whole sign-off run. The top reads
-SIGNOFF OPEN, with 28 checks passing and only its static IR drop open. These
-figures are from the landed layouts named above, and their timing crosses
-the typical-only RAM views, so it is an estimate.
+The partition reads SIGNOFF PASS in its whole sign-off run and in its
+release run. The top, on the previous partition, reads SIGNOFF OPEN, with 28
+checks passing and only its static IR drop open; the top on the present
+partition has not been routed or signed off yet. Timing crosses the
+typical-only RAM views, so it is an estimate.
 
 * The top's IR drop by sign-off is 2.14% against its 1.6% share. The
   analysis puts each partition's power on one point of each M6 supply strap,
@@ -618,12 +618,13 @@ the typical-only RAM views, so it is an estimate.
   (``check-ir-spread``). The item stays open in ``signoff/pending`` as a
   limit of the tool.
 * Timing margins are thin. Sign-off reads setup +16.8 ps at SS and hold
-  +5.3 ps at FF on the top, and +4.1 ps and +3.6 ps on the partition. Flat
+  +5.3 ps at FF on the top, and +13.7 ps and +7.0 ps on the partition. Flat
   timing through the hierarchy reads setup +4.2 ps at SS and hold +4.2 ps at
   FF in functional mode.
 * A whole ``make signoff`` from a clean checkout of the last commit has not
-  been run end to end. The landed top is the clean build of commit d4631b4
-  with its hold stage, finish and views made again at commit 0e70f4c.
+  been run end to end. The top's figures are from the clean build of commit
+  d4631b4 with its hold stage, finish and views made again at commit
+  0e70f4c, on the previous partition.
 * The top's hold stage chooses its cells on an extraction without via
   resistance, and only its closing report counts the kit's via resistances.
   On both layouts probed, via resistance moved the port paths' hold by under
@@ -631,5 +632,5 @@ the typical-only RAM views, so it is an estimate.
 * A few mutants survive, each with no difference visible at a port, and the
   retry queue's full-queue hold is never exercised from the ports, since the
   queue never holds more than two requests.
-* The partition holds about 48,000 instances against the plan's estimate of
-  26,000.
+* The partition holds 46,650 standard cells against the plan's estimate of
+  26,000 instances (run record "Partition size by function").

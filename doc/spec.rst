@@ -972,16 +972,19 @@ Top
 
 The partition pitch is a whole number of M5 strap pitches (75 x 2.16 = 162 um),
 so the channel between partitions is 11.07 um (12 um at most). The die is
-2 x 4.32 + 4 x 150.93 + 3 x 11.07 = 645.57 um wide and 6.48 + 150.93 + 47.79
-= 205.20 um high, the height rounded up to a whole 2.16 um step. The plan's
-600 x 200 um assumed the 139 um partition.
+2 x 4.32 + 4 x 150.93 + 3 x 11.07 = 645.57 um wide and 6.48 + 150.93 + 49.95
+= 207.36 um high, the height rounded up to a whole 2.16 um step. The strip
+takes 4.32 um of clearance under the top's RAMs, their 42 um and 3.36 um to
+the top edge. The plan's 600 x 200 um assumed the 139 um partition.
 
 * The four partitions sit in a row in name order, their bottoms at y = 6.48 um,
   with 4.32 um of rows under them for the PHY port buffers.
-* A strip 47.79 um deep along the top edge holds the top's logic and the
+* A strip 49.95 um deep along the top edge holds the top's logic and the
   controller port buffers. The error-log RAM (MY) and the retry-queue RAM sit
   either side of the die centre, each 19.44 um from it, pins facing each
-  other.
+  other, with their bottom edge 4.59 um above the partitions (at least 4.32
+  um on the 2.16 um grid), so that the partition clock trunk in the first
+  row and the M6 straps beside it pass under them.
 * Controller pins are on the top edge at exactly the x and layer of the
   matching partition pin, and PHY pins on the bottom edge likewise, so both
   cross the top in straight lines. Controller lines within about 21 um of the

@@ -9,62 +9,57 @@ returns completions in request order. It is built in SystemVerilog for ASAP7
 at 1.06 GHz (943 ps) as four hardened `lrb_channel` partitions under
 `lrb_top`.
 
-![routed partition](runs/lrb_channel_route.png)
+![routed partition on the 150.93 um outline](runs/lrb_channel_route.png)
 
-![routed top](runs/lrb_top_route.png)
-
-The design is **not signed off**. The partition `lrb_channel` is: its whole
-`signoff run` reads SIGNOFF PASS. The top `lrb_top`, rebuilt by the
-committed flow from a clean checkout, reads SIGNOFF OPEN: every check passes
-but its IR drop, which stands in `signoff/pending` as a limit of the tool
-(see below). The RTL is frozen at commit 51696fa: every later
-RTL change names its reason (a report, a review row or a failing test).
+The design is **not signed off**. The partition `lrb_channel` is: on its
+150.93 um outline (22,780 um2, at 54% routed utilization) its whole
+`signoff run` reads SIGNOFF PASS with the outline goal met, and the release
+run (`--release`) reads SIGNOFF PASS as well. The top `lrb_top` has not yet
+been rebuilt on that partition to sign-off. Its last signed figures are from
+the previous, 153.36 um partition: SIGNOFF OPEN, every check passing but its
+IR drop, which stands in `signoff/pending` as a limit of the tool. A first
+top build on the new partition was stopped at global routing, where the
+partition clock trunk was detoured over the log RAM; the floorplan now keeps
+the top's RAMs clear of the trunk, and the top is being rebuilt on it.
 Figures name the run that made them (see [runs/index.rst](runs/index.rst));
-paths through the RAMs rest on the kit's typical-only abstract views and are
-estimates.
+paths through the RAMs and the RAMs' power rest on the kit's typical-only
+abstract views and are estimates.
 
-Partition figures are from the sixth route with its fifth ECO (scripts of
-03fe227), which `make signoff` from a clean checkout rebuilt byte for byte in
-netlist and views (and in parasitics but for their date line). Top figures are from the clean rebuild: `make
-signoff` from a clean checkout of commit d4631b4 placed, clocked and routed
-the top against the partition's derated views, and make built its hold
-stage, finish and views again at commit 0e70f4c, whose hold stage reads
-hold as sign-off does and repairs slew (make kept every earlier stage, whose
-inputs no later commit changed). Both are judged by whole `signoff run`s,
-and every project check in the table ran on these two layouts
-([runs/partition_route_4.rst](runs/partition_route_4.rst),
-[runs/clean_rebuild_1.rst](runs/clean_rebuild_1.rst),
-[runs/clean_rebuild_2.rst](runs/clean_rebuild_2.rst)). The earlier landed
-top (fourth top route, commit 9e88da2) is in
-[runs/top_route_7.rst](runs/top_route_7.rst).
+Partition figures are from `make` in a clone of commit 3c722dc with an empty
+HOME ([runs/partition_outline_2.rst](runs/partition_outline_2.rst)). Top
+figures, and the hierarchy figures that include the top, are from the clean
+rebuild of commit d4631b4 with the hold stage, finish and views of commit
+0e70f4c, on the previous partition
+([runs/clean_rebuild_2.rst](runs/clean_rebuild_2.rst)).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| write throughput per block | 2.17 Tb/s | 2.1718 Tb/s | bench run test=workload, both whole runs |
+| write throughput per block | 2.17 Tb/s | 2.1718 Tb/s | bench run test=workload, every whole run |
 | read throughput per block | 2.17 Tb/s | 2.1718 Tb/s | bench run test=workload |
 | read latency, error-free | 7 cycles | 5 cycles | bench run test=latency |
-| bench, both levels | every run passes | 11 of 11 runs at each level | whole runs |
+| bench, both levels | every run passes | 11 of 11 runs at each level, and the partition-only reset run | whole runs |
 | coverage | 90% lines and branches | 100% / 100% (partition), 99.5% / 99.5% (top) | whole runs |
-| mutants | 85% and 70% | 93.3% / 100% (partition), 93.3% / 95% (top) | whole runs |
-| setup at SS, 943 ps | met | +4.1 ps (partition), +16.8 ps (top, partitions by their views) | whole runs |
-| hold at FF | met | +3.6 ps (partition), +5.3 ps (top) | whole runs |
-| flat timing, both levels, func and shift at SS and FF | met | pass in all four: func SS setup +4.2 ps, hold +19.8 ps; func FF hold +4.2 ps | `check-flat-timing` |
-| insertion through the hierarchy | 600 ps | 383.4 to 467.5 ps at SS, 248.1 to 321.6 ps at FF | `check-clock-hierarchy` |
-| skew through the hierarchy | 100 ps | 84.1 ps at SS, 73.4 ps at FF, 62.7 ps at TT, both modes | `check-clock-hierarchy` |
-| port skew, partition | 47 ps | 41.9 ps | partition whole run |
-| clock-pin slew at TT | 60 ps | 23.1 ps (partition), 48.2 ps (top, 0 of 2,189 flop pins over) | whole runs |
+| mutants | 85% and 70% | 96.7% / 100% (partition; 93.3% by the top bench alone), 93.3% / 95% (top) | whole runs |
+| setup at SS, 943 ps | met | +13.7 ps (partition), +16.8 ps (top, previous partition) | whole runs |
+| hold at FF | met | +7.0 ps (partition), +5.3 ps (top, previous partition) | whole runs |
+| flat timing, both levels, func and shift at SS and FF | met | pass on the previous partition (func SS setup +4.2 ps, func FF hold +4.2 ps); not yet run on the new one | `check-flat-timing` |
+| insertion through the hierarchy | 600 ps | 383.4 to 467.5 ps at SS (previous partition) | `check-clock-hierarchy` |
+| skew through the hierarchy | 100 ps | 84.1 ps at SS, 73.4 ps at FF, 62.7 ps at TT (previous partition) | `check-clock-hierarchy` |
+| port skew, partition | 47 ps | 31.8 ps | partition whole run |
+| clock-pin slew at TT | 60 ps | 17.3 ps (partition), 48.2 ps (top, previous partition) | whole runs |
 | slew, capacitance, fanout | Liberty's and the SDC's | met (partition, top) | whole runs |
-| IR drop | 0.4% partition, 1.6% top | 0.387% partition; top 2.14% by sign-off (open, tool limit), 1.04% with partition power spread (the same grid as every top route since the fourth) | whole runs, `check-ir-spread` |
-| DRC | no new rule | 0 on 52 of 256 windows (partition), 0 on 278 of 1,386 windows (258 rules) on the top | whole runs |
-| LVS | clean | clean (partition), clean (top) | whole runs |
-| scan shift, every chain | passes | 8 of 8 (partition), 35 of 35 (top) | `check-scan-shift-*` |
-| off-list cells | 0 | 0 at both levels, routed | `audit-routed` |
-| SLVT share | 35% | 2.2% (partition), 1.6% (top) | `audit-routed` |
-| partition utilization | 54% | 52.3% routed | partition whole run, `check-floorplan-routed` |
-| channels between partitions | 12 um | 10.8 um | `check-floorplan-routed` |
-| partition instances | about 26,000 | 47,829 routed (open) | partition whole run |
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: 28 pass, record matched | partition whole run of the clean rebuild |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 pass; ir (tool limit) open in signoff/pending | top whole run with --record |
+| IR drop | 0.4% partition, 1.6% top | 0.378% partition; top 2.14% by sign-off (open, tool limit), 1.04% with partition power spread (previous partition) | whole runs, `check-ir-spread` |
+| DRC | no new rule | 0 on 52 of 256 windows (partition), 0 on 278 of 1,386 windows on the top (previous partition) | whole runs |
+| LVS | clean | clean (partition), clean (top, previous partition) | whole runs |
+| scan shift, every chain | passes | 8 of 8 (partition), 35 of 35 (top, previous partition) | `check-scan-shift-*` |
+| off-list cells | 0 | 0 (partition, routed; top, previous partition) | `audit-routed` |
+| SLVT share | 35% | 2.1% (partition), 1.6% (top) | `audit-routed` |
+| partition outline | 22,800 um2 | 22,780 um2, 150.93 um square | partition whole run (goal) |
+| partition utilization | 54% | 53.7% routed (53.0 to 55.0% held) | `check-floorplan-routed` |
+| channels between partitions | 12 um | 11.07 um | top floorplan |
+| partition instances | about 26,000 | 46,650 standard cells routed (open; [runs/partition_size.rst](runs/partition_size.rst)) | partition whole run |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: 27 pass, goal met; `--release` SIGNOFF PASS, 29 pass, record matched | partition whole and release runs |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN on the previous partition: 28 pass, ir (tool limit) open; not yet run on the new partition | top whole run with --record |
 
 ## Closed and open
 
@@ -72,28 +67,30 @@ Closed: the specification and interface ([doc/spec.rst](doc/spec.rst),
 [doc/interface.rst](doc/interface.rst)), the review table
 ([doc/design_review.rst](doc/design_review.rst)), the protocol models ([doc/protocol_model.rst](doc/protocol_model.rst),
 `make model`), the RTL (frozen at 51696fa), the bench, the cell list and its
-audit, constraints by level and mode, and both levels from synthesis to GDS
-with their views and the hand-off set
-([doc/integration.rst](doc/integration.rst)). The partition is signed off
-(SIGNOFF PASS, sixth route and fifth ECO); `make signoff` from a clean
-checkout of commit d4631b4 rebuilt it from RTL with the same netlist, views
-and figures (SIGNOFF PASS, its record matched;
-[runs/clean_rebuild_1.rst](runs/clean_rebuild_1.rst)). The top, rebuilt
-from that clean checkout with the hold stage of commit 0e70f4c, passes every
-sign-off check but the IR row below (SIGNOFF OPEN, 28 pass, its record
-written), and every project check: flat timing through the hierarchy in both
-modes at SS and FF, clock insertion and skew through the hierarchy, scan
-shift, the audit, the floorplan and the hand-off set
-([runs/clean_rebuild_2.rst](runs/clean_rebuild_2.rst)). The partition views
-carry the derated input checks that `write_timing_model` leaves out, the ECO
-stage aligns the top's registers with the partitions' so that the port
-budgets count from the same mean arrival in the top's sign-off and in flat
-timing ([runs/top_route_6.rst](runs/top_route_6.rst)), and the hold stage
-reads port paths against the reference register that sign-off's one-corner
-sessions pick.
+audit, constraints by level and mode, and the partition from synthesis to GDS
+with its views. The partition is signed off on the 150.93 um outline that the
+54% utilization target gives (SIGNOFF PASS, its release run too), and the
+project's checks pass on it: scan shift, the floorplan check, the audit, the
+breakdown by function and the reset check
+([runs/partition_outline_2.rst](runs/partition_outline_2.rst)). Tie cells
+are shared by neighbouring loads (840 to 113).
 
 Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
 
+- The top on the 150.93 um partition. Its first build was stopped at global
+  routing: the partition clock trunk's root net was routed over the log RAM,
+  which stood 2.43 um above the partitions, and the partition clock pins
+  spread 50 ps. The RAMs now stand at least 4.32 um above the partitions (die
+  645.57 x 207.36 um), and that top has been placed but not yet routed,
+  signed off or checked. Until it is, the top's sign-off figures, flat timing,
+  clock figures through the hierarchy, top scan shift and hand-off set are
+  those of the previous partition (153.36 um, top 654.48 x 207.36 um), which
+  read SIGNOFF OPEN with only the IR row below open, and every project check
+  passing ([runs/clean_rebuild_2.rst](runs/clean_rebuild_2.rst)).
+- The partition's ECO routes the whole design again on its guides (about
+  40 minutes): on the new outline its incremental route stopped with
+  DRT-1231 on a scan-enable pin that the ECO had not touched, whose access
+  point pin access still found. The cause inside the router is not known.
 - The top's IR drop by sign-off: the analysis puts each partition's power on
   one point of each M6 supply strap, on the partition's centre line, and
   reads 2.14%; with the same power spread over the partition the grid reads
@@ -101,18 +98,13 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
   stands in, and the item stays open as a tool limit (signoff 1.6d read
   2.13% and 2.14% on the rebuilt top in its whole run, and the same on the
   fourth route's top again by a run of the ir check alone).
-- The top's timing margins are thin: setup +16.8 ps at SS and hold +5.3 ps
-  at FF by sign-off; flat timing reads func SS setup +4.2 ps (inside the
-  partition) and func FF hold +4.2 ps.
+- The top's timing margins on the previous partition were thin: setup
+  +16.8 ps at SS and hold +5.3 ps at FF by sign-off; flat timing read func SS
+  setup +4.2 ps (inside the partition) and func FF hold +4.2 ps.
 - A whole `make signoff` from a clean checkout of the last commit has not
-  been run end to end (it took 4 h 47 min on commit d4631b4). The landed top
-  is that checkout's build with the hold stage, finish and views made again
-  by make at commit 0e70f4c; the earlier stages' inputs are unchanged since,
-  and the top's clock tree, routes and ECO ran at 8 threads, now the default
-  of `TOP_ROUTE_THREADS`. The first clean rebuild of d4631b4, before the
-  hold stage changed, read SIGNOFF FAIL (hold -3.2 ps on three input paths,
-  slew 389.5 ps at SS on two nets;
-  [runs/clean_rebuild_1.rst](runs/clean_rebuild_1.rst)).
+  been run end to end (it took 4 h 47 min on commit d4631b4). The partition's
+  figures come from `make` in a clone of 3c722dc, whose partition flow no
+  later commit changes.
 - The hold stage reads the slew stage's extraction, made without via
   resistance, for its choices, and only its closing report counts the kit's
   via resistances: an extraction in its own session ahead of the reroute
@@ -134,8 +126,11 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
 - The retry queue never holds more than two requests, because push and pop
   are both one a cycle (review row E), so its full-queue hold is never
   exercised from the ports.
-- The partition is about 48,000 instances against the plan's estimate of
-  26,000, which made it 153.36 um square and the top 654.48 x 207.36 um.
+- The partition is 46,650 standard cells routed against the plan's estimate
+  of 26,000 instances; the breakdown by function is in
+  [runs/partition_size.rst](runs/partition_size.rst).
+- No release has been cut: `signoff run --release` reads SIGNOFF PASS for the
+  partition and has not been run on a top built on it.
 
 ## Using it
 
