@@ -13,8 +13,9 @@ The state column names the run that shows each row's standing. "Both whole
 runs" are the sign-off runs of the clean rebuild on the 153.36 um outline,
 the partition's (SIGNOFF PASS) and the top's (SIGNOFF OPEN, only the IR row
 open). The project's own checks that a state names, ``make model`` aside,
-ran on that rebuild too. The rebuild on the 150.93 um outline is in progress,
-and rows G1 to G5 wait for it.
+ran on that rebuild too. The partition has since been rebuilt and signed off
+on the 150.93 um outline, and rows R6, G1, G4 and G5 name that run; the top's
+rebuild on it is in progress, and rows G2 and G3 wait for it.
 
 .. list-table::
    :header-rows: 1
@@ -101,11 +102,11 @@ and rows G1 to G5 wait for it.
      - minor
      - Outline sized for the routed area. The first cut of 139 um square
        placed at 60%, so the outline was sized again from that placement to
-       153.36 um square (49.9% placed), and the top to 654.48 x 207.36 um.
-     - ``check-floorplan-routed`` (utilization of the routed partition).
-     - pending the rebuild on the 150.93 um outline. The check read 52.3% on
-       the 153.36 um clean rebuild, under its limit then of 54%, and now holds
-       53.0 to 55.0%. The new outline placed at 51.6% (53.8% expected routed).
+       153.36 um square, which routed at 52.3%, and then from that routed area
+       to 150.93 um square (22,780 um2).
+     - ``check-floorplan-routed`` (utilization of the routed partition, held
+       to 53.0 to 55.0%).
+     - passes: 53.7% on the partition routed on the 150.93 um outline.
    * - R7
      - About 1,330 pins on a 132 um edge against about 1,280 free M5 slots at
        two-track spacing.
@@ -363,7 +364,7 @@ against the requirements.
        The specification states both.
      - ``check-floorplan-lrb_channel`` and ``check-floorplan-routed`` (macro
        bands, at least 8 um).
-     - pending the rebuild on the 150.93 um outline.
+     - passes on the partition placed and routed on the 150.93 um outline.
    * - G2
      - The top's two RAMs cover about 21 um in from partition 1's right corner
        and partition 2's left corner, so the controller pins there cannot
@@ -373,7 +374,7 @@ against the requirements.
        the specification says so.
      - The top's detailed route (0 violations). signoff routing and signoff
        timing of the top.
-     - pending the rebuild on the 150.93 um outline.
+     - pending the top's rebuild on the 150.93 um partition.
    * - G3
      - The ``rty_``, ``log_`` and ``cfg_`` budget leaves 143 ps, so 30 ps of
        uncertainty, 30 ps of OCV on the unshared clock and a capture clock
@@ -385,8 +386,8 @@ against the requirements.
        clocks.
      - ``check-flat-timing`` (the ``rty_``, ``log_`` and ``cfg_`` paths timed
        flat).
-     - pending the rebuild on the 150.93 um outline. ``check-flat-timing``
-       passed on the 153.36 um clean rebuild.
+     - pending the top's rebuild on the 150.93 um partition.
+       ``check-flat-timing`` passed on the 153.36 um clean rebuild.
    * - G4
      - The outline table paired a 49.9% placed figure from an earlier
        placement with the first full pass's 52.3% routed, which implies
@@ -396,15 +397,15 @@ against the requirements.
        gives.
      - ``check-floorplan-routed`` (routed utilization 53.0 to 55.0%), which
        ``check-floorplan-large`` shows failing on the 153.36 um outline.
-     - pending the rebuild on the 150.93 um outline (placed at 51.6%, 53.8%
-       expected routed).
+     - passes: placed at 51.6% (53.8% expected), routed at 53.7%.
    * - G5
      - The specification reserved room for about five hold cells per RAM
        input, 6,900 cells in all, which alone would move the routed
        utilization by 2.3 points.
      - minor
-     - Routes of the current RTL used 2,143 to 3,058 hold cells, about two per
-       RAM input, and the specification says so.
+     - Routes of the current RTL used 2,279 to 3,058 hold cells (2,331 on the
+       150.93 um outline), about two per RAM input, and the specification says
+       so.
      - ``breakdown-lrb_channel`` (instances by function) and
        ``check-floorplan-routed`` on the routed partition.
-     - pending the rebuild on the 150.93 um outline.
+     - passes: 2,331 hold cells, 53.7% routed.
