@@ -195,4 +195,17 @@ beside it. On the old outline the same nets stayed within 159.6 to 173.3 um,
 with the RAM 2.16 um above the partitions and the straps clear of the trunk.
 Hold repair then faced 2,656 endpoints at -46.5 ps, and the run was stopped.
 The RAMs now stand at least 4.32 um above the partitions, which makes the
-strip 49.68 um and the die 207.36 um high.
+strip 49.95 um and the die 207.36 um high.
+
+With the RAMs 4.59 um up, global routing still took the root net round: from
+the root buffer up the centre on M5 to y = 200 um, across on M4 and M6 at 204
+to 205.8 um on the left and at 186 um on the right, and back down on M5 to the
+first repeaters. No horizontal track near y = 158 um was used on either side,
+not only under the RAM. The strip's M6 strap pair lies at 157.96 to 158.63 um,
+right above the trunk's row (157.68 um), while on the 153.36 um partition the
+same pair fell inside the partition and the first row had free M6 above it.
+The partition clock pins read 239.4 to 256.9 ps at SS at global route (186 ps
+at the tree), the hierarchy skew 104.2 ps at SS and 112.4 ps at FF, and hold
+at FF -41.5 ps before repair, so the run was stopped again. The trunk now runs
+2.7 um above the partitions (y = 160.11 um), between two strap pairs and
+1.89 um under the RAMs, the same place as on the 153.36 um partition.
