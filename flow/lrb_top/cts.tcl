@@ -206,15 +206,10 @@ foreach iterm $ram_clock_pins {
 # top route). In the first row the arms pass under the RAM; on the third
 # route's tree the spread at global routing fell from 29 to 12 ps at SS
 # (runs/top_route_4.rst).
-# On the 150.93 um partition the strip's M6 strap pair at 157.96 to 158.63 um
-# runs right above the first row, and global routing took the root net 48 um
-# up to the die's top edge to go round it. The trunk now runs 2.7 um above
-# the partitions, between two strap pairs and 1.89 um under the RAMs, as the
-# first row did on the 153.36 um partition (runs/partition_outline_2.rst).
 set pin_x [lsort -real [lmap iterm $partition_clock_pins {
   ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]
 }]]
-set trunk_y [expr {[ord::dbu_to_microns $partition_top] + 2.7}]
+set trunk_y [expr {[ord::dbu_to_microns $partition_top] + 0.27}]
 set centre [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2.0}]
 set trunk [add_clock_buffer BUFx16f_ASAP7_75t_SL partition_clock_root $clock_net $centre $trunk_y]
 set arm [expr {$centre - ([lindex $pin_x 0] + [lindex $pin_x 1]) / 2.0}]
