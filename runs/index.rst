@@ -442,6 +442,28 @@ not the sign-off command's.
      - not reached
      - 21,818
      - partition clock pins 223.4 to 273.1 ps at SS (1.7 ps apart at the tree): the trunk's root net routed 46 um up over the log RAM, whose bottom stood 2.43 um above the partitions
+   * - top on the 150.93 um partition, RAMs 4.59 um up (stopped)
+     - lrb_top
+     - d67d52b, make in a clone
+     - global route; stopped
+     - -36.6 (global, before repair)
+     - -95.2
+     - -41.5
+     - 0
+     - not reached
+     - 
+     - partition clock pins 239.4 to 256.9 ps at SS; hierarchy skew 104.2 ps at SS, 112.4 ps at FF; the trunk's root net still routed up to the die's top edge
+   * - top on the 150.93 um partition, trunk 2.7 um up (stopped, reverted)
+     - lrb_top
+     - ff50d51, make in a clone
+     - global route; stopped
+     - -135.2 (global, before repair)
+     - -352.7
+     - -96.4
+     - 0
+     - not reached
+     - 
+     - partition clock pins 225.2 to 254.4 ps at SS; hierarchy skew 127.0 ps at SS; root net routed as before
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of

@@ -206,6 +206,46 @@ right above the trunk's row (157.68 um), while on the 153.36 um partition the
 same pair fell inside the partition and the first row had free M6 above it.
 The partition clock pins read 239.4 to 256.9 ps at SS at global route (186 ps
 at the tree), the hierarchy skew 104.2 ps at SS and 112.4 ps at FF, and hold
-at FF -41.5 ps before repair, so the run was stopped again. The trunk now runs
-2.7 um above the partitions (y = 160.11 um), between two strap pairs and
-1.89 um under the RAMs, the same place as on the 153.36 um partition.
+at FF -41.5 ps before repair, so the run was stopped again. A trunk 2.7 um above the
+partitions (y = 160.11 um), between two strap pairs and 1.89 um under the
+RAMs as the first row was on the 153.36 um partition, did not help. Its root
+net went up the centre to y = 205.8 um on the left and across at 185 um on
+the right just the same, and the partition clock pins read 225.2 to 254.4 ps
+at SS (hierarchy skew 127.0 ps at SS, 110.4 ps at FF). The strap pair was not
+the cause, and the trunk went back to the first row.
+
+What keeps the root net off the horizontal layers between x = 269 and 376 um
+at the bottom of the strip is not yet known. On the 153.36 um partition the
+same net's guides stayed within y = 159.6 to 173.3 um. The next step is to
+read the global router's capacity and usage of M4 and M6 in the gcells along
+the trunk in the centre of the strip, where the top's own logic sits between
+the two RAMs, and to compare it with the previous top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top build
+     - partition clock pins at SS, tree (ps)
+     - at global route (ps)
+     - hierarchy skew at SS / FF (ps)
+     - hold at FF before repair (ps)
+   * - previous partition (clean rebuild)
+     - 186.5 to 188.2
+     - 194.9 to 209.2
+     - 105.0 / 72.1
+     - -11.3 (TNS -96)
+   * - new partition, RAMs 2.43 um up, trunk in the first row
+     - 185.7 to 187.4
+     - 223.4 to 273.1
+     - 150.6 / 149.8
+     - -46.5 (TNS -32,982)
+   * - RAMs 4.59 um up, trunk in the first row
+     - not kept
+     - 239.4 to 256.9
+     - 104.2 / 112.4
+     - -41.5 (TNS -23,853)
+   * - RAMs 4.59 um up, trunk 2.7 um up
+     - 185.4 to 186.7
+     - 225.2 to 254.4
+     - 127.0 / 110.4
+     - -96.4 (TNS -16,032)
