@@ -17,10 +17,10 @@ The design is **not signed off**. The partition `lrb_channel` is: on its
 run (`--release`) reads SIGNOFF PASS as well. The top `lrb_top` has not yet
 been rebuilt on that partition to sign-off. Its last signed figures are from
 the previous, 153.36 um partition: SIGNOFF OPEN, every check passing but its
-IR drop, which stands in `signoff/pending` as a limit of the tool. A first
-top build on the new partition was stopped at global routing, where the
-partition clock trunk was detoured over the log RAM; the floorplan now keeps
-the top's RAMs clear of the trunk, and the top is being rebuilt on it.
+IR drop, which stands in `signoff/pending` as a limit of the tool. Top builds
+on the new partition were stopped at global routing, where the partition
+clock trunk's root net is routed the long way round and the clock pins of
+the four partitions spread by 17 to 50 ps.
 Figures name the run that made them (see [runs/index.rst](runs/index.rst));
 paths through the RAMs and the RAMs' power rest on the kit's typical-only
 abstract views and are estimates.
@@ -77,16 +77,21 @@ are shared by neighbouring loads (840 to 113).
 
 Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
 
-- The top on the 150.93 um partition. Its first build was stopped at global
-  routing: the partition clock trunk's root net was routed over the log RAM,
-  which stood 2.43 um above the partitions, and the partition clock pins
-  spread 50 ps. The RAMs now stand at least 4.32 um above the partitions (die
-  645.57 x 207.36 um), and that top has been placed but not yet routed,
-  signed off or checked. Until it is, the top's sign-off figures, flat timing,
-  clock figures through the hierarchy, top scan shift and hand-off set are
-  those of the previous partition (153.36 um, top 654.48 x 207.36 um), which
-  read SIGNOFF OPEN with only the IR row below open, and every project check
-  passing ([runs/clean_rebuild_2.rst](runs/clean_rebuild_2.rst)).
+- The top on the 150.93 um partition. Three builds were judged at global
+  routing and stopped: the partition clock trunk's root net, from the die
+  centre to the first repeater of each arm, was routed up the centre of the
+  strip to the die's top edge instead of along the bottom of the strip, and
+  the partition clock pins, 1.7 ps apart at the tree, spread to 239.4 to
+  256.9 ps at SS (hierarchy skew 104.2 ps at SS, 112.4 ps at FF, hold -41.5
+  ps at FF before repair). Raising the top's RAMs to 4.59 um above the
+  partitions (die 645.57 x 207.36 um) halved the spread; moving the trunk
+  2.7 um up did not help and was reverted. The cause is not yet known
+  ([runs/partition_outline_2.rst](runs/partition_outline_2.rst)). Until the
+  top is rebuilt, its sign-off figures, flat timing, clock figures through
+  the hierarchy, top scan shift and hand-off set are those of the previous
+  partition (153.36 um, top 654.48 x 207.36 um), which read SIGNOFF OPEN with
+  only the IR row below open and every project check passing
+  ([runs/clean_rebuild_2.rst](runs/clean_rebuild_2.rst)).
 - The partition's ECO routes the whole design again on its guides (about
   40 minutes): on the new outline its incremental route stopped with
   DRT-1231 on a scan-enable pin that the ECO had not touched, whose access
