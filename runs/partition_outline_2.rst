@@ -219,7 +219,11 @@ at the bottom of the strip is not yet known. On the 153.36 um partition the
 same net's guides stayed within y = 159.6 to 173.3 um. The next step is to
 read the global router's capacity and usage of M4 and M6 in the gcells along
 the trunk in the centre of the strip, where the top's own logic sits between
-the two RAMs, and to compare it with the previous top's.
+the two RAMs, and to compare it with the previous top's. Crowding alone does
+not explain it: within 55 um of the die centre the placed cells fill 32.2% of
+the strip's bottom 4 um and 39.0% of the next 4 um, against 26.8% and 38.0%
+on the previous top. The router's heat map could not be written in a batch
+session (GUI-0072).
 
 .. list-table::
    :header-rows: 1
