@@ -464,6 +464,17 @@ not the sign-off command's.
      - not reached
      - 
      - partition clock pins 225.2 to 254.4 ps at SS; hierarchy skew 127.0 ps at SS; root net routed as before
+   * - top on the 150.93 um partition, nothing held back on M4 to M7 (global route in a session of its own)
+     - lrb_top
+     - ff50d51 tree, route settings of the next commit
+     - global route
+     - -18.6 (global, before repair)
+     - -33.7
+     - -20.2
+     - 0
+     - not reached
+     - 
+     - partition clock pins 201.6 to 216.7 ps at SS; hierarchy skew 88.8 ps at SS, 78.3 ps at FF; root net within y = 157.3 to 162.4 um
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of

@@ -225,6 +225,37 @@ the strip's bottom 4 um and 39.0% of the next 4 um, against 26.8% and 38.0%
 on the previous top. The router's heat map could not be written in a batch
 session (GUI-0072).
 
+The capacity that global routing holds back was the cause. In a session of
+its own on the same tree (the trunk 2.7 um up), global routing with nothing
+held back on M2 to M7 kept the root net within y = 157.3 to 160.7 um, and with
+only M2 and M3 held back (0.25) and nothing on the clock layers M4 to M7,
+within 157.3 to 162.4 um, with no overflow either way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - held back on M4 to M7
+     - partition clock pins at SS (ps)
+     - hierarchy skew at SS / FF (ps)
+     - setup at SS, hold at FF before repair (ps)
+   * - 0.10 (flow until now)
+     - 225.2 to 254.4
+     - 127.0 / 110.4
+     - -135.2, -96.4 (TNS -16,032)
+   * - 0.0, M2 and M3 0.25
+     - 201.6 to 216.7
+     - 88.8 / 78.3
+     - -18.6, -20.2 (TNS -1,227)
+   * - 0.0, M2 and M3 0.0
+     - 192.0 to 208.8
+     - 90.5 / 71.2
+     - not read
+
+The top's global route now holds nothing back on M4 to M7 (M2 and M3 keep
+their 0.25). This was judged at global routing only, and on the tree with the
+trunk 2.7 um up; the flow's tree has the trunk in the first row again. The
+top has not been detailed-routed or signed off on it.
+
 .. list-table::
    :header-rows: 1
 

@@ -25,8 +25,10 @@ if {$::env(STEP) eq "global"} {
   # block M1 to M6 over their whole area, so only M7 crosses them.
   set_global_routing_layer_adjustment M2-M3 0.25
   # As in the partition, clock nets take M4 to M7 only, and with 0.25 held
-  # back there they were detoured round the RAMs.
-  set_global_routing_layer_adjustment M4-M7 0.10
+  # back there they were detoured round the RAMs. On the 150.93 um partition
+  # even 0.10 sent the partition trunk's root net up to the die's top edge,
+  # so nothing is held back on the clock layers.
+  set_global_routing_layer_adjustment M4-M7 0.0
   pin_access
   global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
   estimate_parasitics -global_routing
