@@ -19,8 +19,9 @@ been rebuilt on that partition to sign-off. Its last signed figures are from
 the previous, 153.36 um partition: SIGNOFF OPEN, every check passing but its
 IR drop, which stands in `signoff/pending` as a limit of the tool. Top builds
 on the new partition were stopped at global routing, where the partition
-clock trunk's root net is routed the long way round and the clock pins of
-the four partitions spread by 17 to 50 ps.
+clock trunk's root net was routed the long way round; the route now holds no
+capacity back on the clock layers, which keeps it short at global routing,
+and the top is not yet routed on it.
 Figures name the run that made them (see [runs/index.rst](runs/index.rst));
 paths through the RAMs and the RAMs' power rest on the kit's typical-only
 abstract views and are estimates.
@@ -83,9 +84,13 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
   strip to the die's top edge instead of along the bottom of the strip, and
   the partition clock pins, 1.7 ps apart at the tree, spread to 239.4 to
   256.9 ps at SS (hierarchy skew 104.2 ps at SS, 112.4 ps at FF, hold -41.5
-  ps at FF before repair). Raising the top's RAMs to 4.59 um above the
-  partitions (die 645.57 x 207.36 um) halved the spread; moving the trunk
-  2.7 um up did not help and was reverted. The cause is not yet known
+  ps at FF before repair). The top's RAMs now stand 4.59 um above the
+  partitions (die 645.57 x 207.36 um). The cause was the capacity that global
+  routing held back on the clock layers: with none held back on M4 to M7 the
+  root net stays along the strip bottom, and the pins read 201.6 to 216.7 ps
+  (hierarchy skew 88.8 ps at SS). That was judged at global routing only, on
+  a tree with the trunk 2.7 um up, and the top has not yet been detailed-
+  routed on it
   ([runs/partition_outline_2.rst](runs/partition_outline_2.rst)). Until the
   top is rebuilt, its sign-off figures, flat timing, clock figures through
   the hierarchy, top scan shift and hand-off set are those of the previous
