@@ -475,6 +475,17 @@ not the sign-off command's.
      - not reached
      - 
      - partition clock pins 201.6 to 216.7 ps at SS; hierarchy skew 88.8 ps at SS, 78.3 ps at FF; root net within y = 157.3 to 162.4 um
+   * - top on the 150.93 um partition, flow of 4a97ee8
+     - lrb_top
+     - 4a97ee8, make in a clone
+     - global route (continuing)
+     - -25.3 (global, before repair)
+     - -61.2
+     - -1.7
+     - 0
+     - not reached
+     - 
+     - partition clock pins 203.9 to 213.1 ps at SS; hierarchy skew 82.9 ps at SS, 74.1 ps at FF; worst sink slew 62.7 ps
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of

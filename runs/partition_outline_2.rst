@@ -252,9 +252,23 @@ within 157.3 to 162.4 um, with no overflow either way:
      - not read
 
 The top's global route now holds nothing back on M4 to M7 (M2 and M3 keep
-their 0.25). This was judged at global routing only, and on the tree with the
-trunk 2.7 um up; the flow's tree has the trunk in the first row again. The
-top has not been detailed-routed or signed off on it.
+their 0.25). ``make`` then built the top's tree (trunk in the first row) and
+global route with it, which read before repair:
+
+::
+
+    STAGE global corner slow setup_wns -25.3 setup_tns -61.2 hold_wns 36.1 hold_tns 0.0
+    STAGE global corner fast setup_wns 201.1 setup_tns 0.0 hold_wns -1.7 hold_tns -4.8
+    STAGE global clock slow clk pin u_channel0 arrival 213.1 slew 16.5
+    STAGE global clock slow clk pin u_channel2 arrival 203.9 slew 15.8
+    STAGE global clock slow clk hierarchy insertion 384.4 to 467.3 skew 82.9
+    STAGE global clock fast clk hierarchy insertion 254.9 to 329.0 skew 74.1
+    STAGE global clock worst sink slew 62.7
+
+Against the previous top at the same point (setup -77.9 ps, FF hold -11.3 ps,
+partition pins 14.3 ps apart, skew 105.0 ps at SS, sink slew 95.5 ps) this is
+better on every figure, with the four partition pins 9.2 ps apart. The top
+has not yet been detailed-routed or signed off on it.
 
 .. list-table::
    :header-rows: 1

@@ -88,9 +88,10 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
   partitions (die 645.57 x 207.36 um). The cause was the capacity that global
   routing held back on the clock layers: with none held back on M4 to M7 the
   root net stays along the strip bottom, and the pins read 201.6 to 216.7 ps
-  (hierarchy skew 88.8 ps at SS). That was judged at global routing only, on
-  a tree with the trunk 2.7 um up, and the top has not yet been detailed-
-  routed on it
+  (hierarchy skew 88.8 ps at SS). Built by `make` with that setting, the
+  top's global route reads the four partition pins 9.2 ps apart, hierarchy
+  skew 82.9 ps at SS and hold -1.7 ps at FF before repair, but the top has
+  not yet been detailed-routed or signed off on it
   ([runs/partition_outline_2.rst](runs/partition_outline_2.rst)). Until the
   top is rebuilt, its sign-off figures, flat timing, clock figures through
   the hierarchy, top scan shift and hand-off set are those of the previous
