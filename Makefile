@@ -110,33 +110,37 @@ check-bump-sources-bad: $(TOP_DIR)/pdn/pdn.odb
 	! $(PYTHON) scripts/bump_sources.py $(TOP_DIR)/pdn/bumps.txt $(TOP_DIR)/pdn/bad_sources.toml
 
 # SIGN-OFF
-# Every step runs even when an earlier one fails, so that one pass lists every
-# miss; the target fails at the end if any did. Each step runs with -k, so
-# that flat timing and the clock check read every mode and corner even after
-# one of them misses. The partition's whole run
-# comes first, since the top's run reads its verdict.
-SIGNOFF_STEPS := signoff-lrb_channel check-bump-sources check-bump-sources-bad signoff-lrb_top \
-  check-ir-spread check-ir-spread-bad \
+# scripts/make_signoff.sh runs the steps in three phases: the partition's
+# build; the top's build beside the partition's sign-off run and its checks
+# on finished files; the top's sign-off run and IR spread check beside the
+# checks that make builds prerequisites for. The partition's run ends before
+# the top's starts, since the top's run reads its verdict. Threads: the top's
+# stages take 8 and the partition's run 4 beside them; the top's run takes 8
+# beside checks of at most 4 (make -j2 of two-thread sessions).
+SIGNOFF_CHANNEL_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 8
+SIGNOFF_BUILD_CHANNEL := final-lrb_channel views-lrb_channel
+SIGNOFF_BUILD_TOP := final-lrb_top views-lrb_top
+SIGNOFF_CHANNEL_SIDE := signoff:lrb_channel check-reset-x check-reset-x-bad check-scan-shift-lrb_channel
+SIGNOFF_TOP_SIDE := signoff:lrb_top check-ir-spread check-ir-spread-bad
+SIGNOFF_CHECKS := check-bump-sources check-bump-sources-bad \
   audit-routed check-floorplan-routed breakdown-lrb_channel breakdown-lrb_channel-bad \
-  check-reset-x check-reset-x-bad check-scan-shift-lrb_channel check-scan-shift-lrb_top \
-  check-scan-shift-bad check-flat-timing check-flat-timing-bad check-clock-hierarchy \
-  check-clock-hierarchy-bad handoff check-handoff-bad check-port-latency-bad
+  check-scan-shift-lrb_top check-scan-shift-bad check-flat-timing check-flat-timing-bad \
+  check-clock-hierarchy check-clock-hierarchy-bad handoff check-handoff-bad check-port-latency-bad
 
 .PHONY: signoff signoff-lrb_channel signoff-lrb_top audit-routed check-floorplan-routed \
   breakdown-lrb_channel breakdown-lrb_channel-bad \
   check-bump-sources check-bump-sources-bad
 
 signoff-lrb_channel: final-lrb_channel views-lrb_channel
-	signoff run signoff/lrb_channel.toml --out build/signoff/lrb_channel
+	signoff run signoff/lrb_channel.toml -j $(SIGNOFF_CHANNEL_JOBS) --out build/signoff/lrb_channel
 
 signoff-lrb_top: final-lrb_top views-lrb_top
-	signoff run signoff/lrb_top.toml --out build/signoff/lrb_top
+	signoff run signoff/lrb_top.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/lrb_top
 
 signoff:
-	mkdir -p build/signoff
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
-	echo "MAKE SIGNOFF PASS"
+	env MAKE="$(MAKE)" CHECK_MAKE_JOBS=-j2 \
+	  SIGNOFF_CHANNEL_JOBS=$(SIGNOFF_CHANNEL_JOBS) SIGNOFF_TOP_JOBS=$(SIGNOFF_TOP_JOBS) \
+	  BUILD_CHANNEL_STEPS="$(SIGNOFF_BUILD_CHANNEL)" BUILD_TOP_STEPS="$(SIGNOFF_BUILD_TOP)" \
+	  CHANNEL_SIDE_STEPS="$(SIGNOFF_CHANNEL_SIDE)" TOP_SIDE_STEPS="$(SIGNOFF_TOP_SIDE)" \
+	  CHECK_STEPS="$(SIGNOFF_CHECKS)" bash scripts/make_signoff.sh

@@ -1,0 +1,80 @@
+#!/bin/bash
+# Body of 'make signoff': both levels from the netlists to GDS, the sign-off
+# command at each level and the project's own checks, in three phases.
+#
+#   1. The partition is built.
+#   2. The top is built; beside it, the partition's sign-off run and the
+#      partition checks that read only finished files.
+#   3. The top's sign-off run and the IR spread check; beside them, every
+#      check that make builds prerequisites for.
+#
+# Only one make runs at a time on the stage targets, since the stage digests
+# are rewritten by whichever make reads them; the side branches therefore run
+# the sign-off command directly and make only targets without prerequisites.
+# Every step runs even when an earlier one fails, so that one pass lists every
+# miss; the script fails at the end if any did. Each make step runs with -k.
+#
+# Called by the Makefile, which passes MAKE, the thread counts and the step
+# lists below; the checks of phase 3 run with CHECK_MAKE_JOBS (-j2).
+set -u
+: "${MAKE:?}" "${SIGNOFF_CHANNEL_JOBS:?}" "${SIGNOFF_TOP_JOBS:?}" "${CHECK_MAKE_JOBS:?}"
+: "${BUILD_CHANNEL_STEPS:?}" "${BUILD_TOP_STEPS:?}"
+: "${CHANNEL_SIDE_STEPS:?}" "${TOP_SIDE_STEPS:?}" "${CHECK_STEPS:?}"
+
+out=build/signoff
+mkdir -p "$out"
+rm -f "$out"/phase_*.failed "$out"/phase_*.log
+
+# run_steps NAME STEP...: each STEP is a make target, or signoff:LEVEL for
+# the sign-off command at that level. Misses go to $out/NAME.failed, which is
+# written only when the branch ends, so a branch that dies leaves none.
+run_steps() {
+  local name=$1; shift
+  local failed="" step level jobs make_jobs=""
+  if [ "$name" = phase_3 ]; then make_jobs=$CHECK_MAKE_JOBS; fi
+  for step in "$@"; do
+    echo "=== $step ($(date -u +%H:%M:%S))"
+    case $step in
+      signoff:*)
+        level=${step#signoff:}
+        if [ "$level" = lrb_channel ]; then jobs=$SIGNOFF_CHANNEL_JOBS; else jobs=$SIGNOFF_TOP_JOBS; fi
+        signoff run "signoff/$level.toml" -j "$jobs" --out "$out/$level" || failed="$failed $step"
+        ;;
+      *)
+        $MAKE $make_jobs --no-print-directory -k "$step" || failed="$failed $step"
+        ;;
+    esac
+  done
+  echo "$failed" > "$out/$name.failed"
+}
+
+# Phase 1
+run_steps phase_1 $BUILD_CHANNEL_STEPS
+
+# Phase 2: the side branch writes its own log, shown once both have ended.
+run_steps phase_2_side $CHANNEL_SIDE_STEPS > "$out/phase_2_side.log" 2>&1 &
+side=$!
+run_steps phase_2 $BUILD_TOP_STEPS
+wait $side
+echo "=== side branch of phase 2: $CHANNEL_SIDE_STEPS"
+cat "$out/phase_2_side.log"
+
+# Phase 3
+run_steps phase_3_side $TOP_SIDE_STEPS > "$out/phase_3_side.log" 2>&1 &
+side=$!
+run_steps phase_3 $CHECK_STEPS
+wait $side
+echo "=== side branch of phase 3: $TOP_SIDE_STEPS"
+cat "$out/phase_3_side.log"
+
+failed=""
+for phase in phase_1 phase_2 phase_2_side phase_3 phase_3_side; do
+  if [ ! -f "$out/$phase.failed" ]; then
+    failed="$failed $phase(no-result)"
+  else
+    failed="$failed$(cat "$out/$phase.failed")"
+  fi
+done
+failed=$(echo $failed)
+if [ -n "$failed" ]; then echo "MAKE SIGNOFF FAIL: $failed"; exit 1; fi
+echo "MAKE SIGNOFF PASS"

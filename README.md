@@ -161,7 +161,11 @@ Python 3; `make model` also needs Debian's `rumur`.
                         stages, GDS and views
     make signoff        both levels from the netlists to GDS, the sign-off command
                         at each level, the project's own checks and the hand-off
-                        set; hours, outside CI
+                        set; hours, outside CI. It runs in three phases
+                        (scripts/make_signoff.sh): the partition's build; the
+                        top's build beside the partition's sign-off run; the
+                        top's sign-off run beside the checks. Logs of the side
+                        branches: build/signoff/phase_*_side.log
     make handoff        the hand-off set in build/handoff
 
 The project's own checks, each with a target that shows it failing on a bad
