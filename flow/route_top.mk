@@ -54,7 +54,7 @@ $(TOP_DIR)/route/route.odb: $(TOP_DIR)/route/route.digest
 eco-lrb_top: $(TOP_DIR)/route/eco.odb
 
 $(TOP_DIR)/route/eco.digest: $(TOP_DIR)/route/route.odb $(TOP_SDC) $(CELL_LIST) $(TOP_VIEW_LIBS) $(TOP_VIEW_LATENCY) \
-  flow/lrb_top/eco.tcl flow/lrb_top/clock_balance.tcl $(TOP_STAGE_TCL) FORCE
+  flow/lrb_top/eco.tcl flow/lrb_top/eco_route.tcl flow/lrb_top/clock_balance.tcl $(TOP_STAGE_TCL) FORCE
 	$(digest)
 $(TOP_DIR)/route/eco.odb: $(TOP_DIR)/route/eco.digest
 	$(call top_route_stage,flow/lrb_top/eco.tcl,$(@D)/eco.log,SOURCE=$(TOP_DIR)/route/route.odb SPEF=$(TOP_DIR)/route/route.spef SDC=$(TOP_SDC) DONT_USE=$(CELL_LIST))
@@ -73,14 +73,14 @@ eco-slew-lrb_top: $(TOP_DIR)/route/eco_slew.odb
 eco-slew-hold-lrb_top: $(TOP_DIR)/route/eco_slew_hold.odb
 
 $(TOP_DIR)/route/eco_slew.digest: $(TOP_DIR)/route/eco.odb $(TOP_SDC) $(CELL_LIST) \
-  $(TOP_CHANNEL_VIEWS)/lrb_channel_typical.lib flow/lrb_top/eco_slew.tcl $(TOP_STAGE_TCL) FORCE
+  $(TOP_CHANNEL_VIEWS)/lrb_channel_typical.lib flow/lrb_top/eco_slew.tcl flow/lrb_top/eco_route.tcl $(TOP_STAGE_TCL) FORCE
 	$(digest)
 $(TOP_DIR)/route/eco_slew.odb: $(TOP_DIR)/route/eco_slew.digest
 	$(call top_route_stage,flow/lrb_top/eco_slew.tcl,$(@D)/eco_slew.log,SOURCE=$(TOP_DIR)/route/eco.odb SPEF=$(TOP_DIR)/route/eco.spef SDC=$(TOP_SDC) DONT_USE=$(CELL_LIST),$(TOP_SLEW_THREADS))
 $(TOP_DIR)/route/eco_slew.spef: $(TOP_DIR)/route/eco_slew.odb ;
 
 $(TOP_DIR)/route/eco_slew_hold.digest: $(TOP_DIR)/route/eco_slew.odb $(TOP_DIR)/route/eco_slew.spef \
-  $(TOP_SDC) $(CELL_LIST) $(TOP_VIEW_LIBS) flow/lrb_top/eco_slew_hold.tcl $(TOP_STAGE_TCL) FORCE
+  $(TOP_SDC) $(CELL_LIST) $(TOP_VIEW_LIBS) flow/lrb_top/eco_slew_hold.tcl flow/lrb_top/eco_route.tcl $(TOP_STAGE_TCL) FORCE
 	$(digest)
 $(TOP_DIR)/route/eco_slew_hold.odb: $(TOP_DIR)/route/eco_slew_hold.digest
 	$(call top_route_stage,flow/lrb_top/eco_slew_hold.tcl,$(@D)/eco_slew_hold.log,SOURCE=$(TOP_DIR)/route/eco_slew.odb SPEF=$(TOP_DIR)/route/eco_slew.spef SDC=$(TOP_SDC) DONT_USE=$(CELL_LIST),$(TOP_SLEW_THREADS))

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/lrb_top/eco_route.tcl
 source $::env(FLOW_DIR)/lrb_top/report.tcl
 read_db $::env(SOURCE)
 
@@ -360,10 +361,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 global_connect
 
 # DETAILED ROUTE
-detailed_route \
-  -output_drc $reports/eco_drc.rpt \
-  -or_seed 7 \
-  -verbose 1
+eco_detailed_route $reports/eco_drc.rpt "ECO"
 check_antennas -report_file $reports/antenna_eco.rpt
 # A net with pins and no wire would be an open at sign-off.
 set open_nets {}

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/lrb_top/eco_route.tcl
 read_db $::env(SOURCE)
 
 set macro_libs [lmap master {fakeregfile_128x64 fakeram_256x64} {
@@ -228,10 +229,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco_sl
 global_connect
 
 # DETAILED ROUTE
-detailed_route \
-  -output_drc $reports/eco_slew_drc.rpt \
-  -or_seed 7 \
-  -verbose 1
+eco_detailed_route $reports/eco_slew_drc.rpt "SLEW"
 set open_nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

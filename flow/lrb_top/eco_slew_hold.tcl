@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/lrb_top/eco_route.tcl
 source $::env(FLOW_DIR)/lrb_top/report.tcl
 read_db $::env(SOURCE)
 
@@ -436,10 +437,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco_sl
 global_connect
 
 # DETAILED ROUTE
-detailed_route \
-  -output_drc $reports/eco_slew_hold_drc.rpt \
-  -or_seed 7 \
-  -verbose 1
+eco_detailed_route $reports/eco_slew_hold_drc.rpt "SLEW HOLD"
 check_antennas -report_file $reports/antenna_eco_slew_hold.rpt
 set open_nets {}
 foreach net [$block getNets] {
