@@ -49,9 +49,13 @@ proc eco_detailed_route {drc_report tag} {
     if {![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
       error "$tag route: detailed_route stopped: $message"
     }
-    set pin [string map {\\ {}} $pin]
+    # The message escapes brackets as the database's names do; the name is
+    # looked up as written, then without the escapes.
     set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "$tag route: DRT-1231 names $pin, whose cell is not in the design"
     }
