@@ -486,6 +486,28 @@ not the sign-off command's.
      - not reached
      - 
      - partition clock pins 203.9 to 213.1 ps at SS; hierarchy skew 82.9 ps at SS, 74.1 ps at FF; worst sink slew 62.7 ps
+   * - make signoff in a clean clone: partition
+     - lrb_channel
+     - 398fbe2, clean clone, empty HOME
+     - whole sign-off (SIGNOFF PASS, 29 pass, lock and record included) and release run (SIGNOFF PASS, 29 pass)
+     - +13.7 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 46,650
+     - the flow's stage reports and the sign-off figures equal the 3c722dc build's; check-reset-x, scan shift 8 of 8 pass
+   * - make signoff in a clean clone: top
+     - lrb_top
+     - 398fbe2, then 21e2c4e and fec3834 from the first ECO stage
+     - detailed route; first ECO stage (its route tried again after DRT-1231)
+     - -41.9 (routed, one clock-gating check); +14.6 after the ECO's setup repair
+     - -41.9
+     - -13.5 (routed)
+     - 0
+     - 0 (detailed route)
+     - 21,580 (routed)
+     - partition clock pins 199.2 to 210.7 ps at SS; hierarchy skew 85.2 ps at SS, 84.9 ps at FF; worst sink slew 54.3 ps; the ECO's first detailed route stopped with DRT-1231 on an untouched scan-enable pin
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of
@@ -515,4 +537,5 @@ Records:
 * `Hold stage read as sign-off reads it: the clean rebuild with only the IR row open <clean_rebuild_2.rst>`_
 * `Partition on the 54% outline <partition_outline_2.rst>`_
 * `Partition size by function <partition_size.rst>`_
+* `Top on the 150.93 um partition: a make signoff of commit 398fbe2 <top_route_8.rst>`_
 * Worst paths at placement: ``lrb_channel_place_paths.txt``, ``lrb_top_place_paths.txt``; the top's routed worst paths: ``lrb_top_route_paths.txt``

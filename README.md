@@ -17,21 +17,23 @@ The design is **not signed off**. The partition `lrb_channel` is: on its
 run (`--release`) reads SIGNOFF PASS as well. The top `lrb_top` has not yet
 been rebuilt on that partition to sign-off. Its last signed figures are from
 the previous, 153.36 um partition: SIGNOFF OPEN, every check passing but its
-IR drop, which stands in `signoff/pending` as a limit of the tool. Top builds
-on the new partition were stopped at global routing, where the partition
-clock trunk's root net was routed the long way round; the route now holds no
-capacity back on the clock layers, which keeps it short at global routing,
-and the top is not yet routed on it.
+IR drop, which stands in `signoff/pending` as a limit of the tool. On the new
+partition the top's detailed route is clean and its first ECO stage repairs
+the one setup miss, but that stage's incremental detailed route stopped on a
+pin without an access point (DRT-1231); the ECO stages now route again after
+taking up the wires around the named pin, and the top's ECO, finish and
+sign-off on the new partition are still to run.
 Figures name the run that made them (see [runs/index.rst](runs/index.rst));
 paths through the RAMs and the RAMs' power rest on the kit's typical-only
 abstract views and are estimates.
 
-Partition figures are from `make` in a clone of commit 3c722dc with an empty
-HOME ([runs/partition_outline_2.rst](runs/partition_outline_2.rst)). Top
-figures, and the hierarchy figures that include the top, are from the clean
-rebuild of commit d4631b4 with the hold stage, finish and views of commit
-0e70f4c, on the previous partition
-([runs/clean_rebuild_2.rst](runs/clean_rebuild_2.rst)).
+Partition figures are from `make signoff` in a clean clone of commit 398fbe2
+with an empty HOME, which repeated the earlier build of commit 3c722dc line
+for line ([runs/top_route_8.rst](runs/top_route_8.rst),
+[runs/partition_outline_2.rst](runs/partition_outline_2.rst)). Top figures,
+and the hierarchy figures that include the top, are from the clean rebuild of
+commit d4631b4 with the hold stage, finish and views of commit 0e70f4c, on
+the previous partition ([runs/clean_rebuild_2.rst](runs/clean_rebuild_2.rst)).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -59,7 +61,7 @@ rebuild of commit d4631b4 with the hold stage, finish and views of commit
 | partition utilization | 54% | 53.7% routed (53.0 to 55.0% held) | `check-floorplan-routed` |
 | channels between partitions | 12 um | 11.07 um | top floorplan |
 | partition instances | about 26,000 | 46,650 standard cells routed (open; [runs/partition_size.rst](runs/partition_size.rst)) | partition whole run |
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: 27 pass, goal met; `--release` SIGNOFF PASS, 29 pass, record matched | partition whole and release runs |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: 29 pass (lock and record included), goal met; `--release` SIGNOFF PASS, 29 pass | partition whole and release runs, commit 398fbe2 |
 | sign-off, top | SIGNOFF PASS | SIGNOFF OPEN on the previous partition: 28 pass, ir (tool limit) open; not yet run on the new partition | top whole run with --record |
 
 ## Closed and open
@@ -78,26 +80,22 @@ are shared by neighbouring loads (840 to 113).
 
 Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
 
-- The top on the 150.93 um partition. Three builds were judged at global
-  routing and stopped: the partition clock trunk's root net, from the die
-  centre to the first repeater of each arm, was routed up the centre of the
-  strip to the die's top edge instead of along the bottom of the strip, and
-  the partition clock pins, 1.7 ps apart at the tree, spread to 239.4 to
-  256.9 ps at SS (hierarchy skew 104.2 ps at SS, 112.4 ps at FF, hold -41.5
-  ps at FF before repair). The top's RAMs now stand 4.59 um above the
-  partitions (die 645.57 x 207.36 um). The cause was the capacity that global
-  routing held back on the clock layers: with none held back on M4 to M7 the
-  root net stays along the strip bottom, and the pins read 201.6 to 216.7 ps
-  (hierarchy skew 88.8 ps at SS). Built by `make` with that setting, the
-  top's global route reads the four partition pins 9.2 ps apart, hierarchy
-  skew 82.9 ps at SS and hold -1.7 ps at FF before repair, but the top has
-  not yet been detailed-routed or signed off on it
-  ([runs/partition_outline_2.rst](runs/partition_outline_2.rst)). Until the
-  top is rebuilt, its sign-off figures, flat timing, clock figures through
-  the hierarchy, top scan shift and hand-off set are those of the previous
-  partition (153.36 um, top 654.48 x 207.36 um), which read SIGNOFF OPEN with
-  only the IR row below open and every project check passing
-  ([runs/clean_rebuild_2.rst](runs/clean_rebuild_2.rst)).
+- The top on the 150.93 um partition. Built by `make signoff` in a clean
+  clone of commit 398fbe2, its global route reads the four partition clock
+  pins 9.2 ps apart and hierarchy skew 82.9 ps at SS, and its detailed route
+  ends with no violation (setup -41.9 ps at SS on one clock-gating check,
+  hold -13.5 ps at FF, hierarchy skew 85.2 ps at SS before the ECO). The
+  first ECO stage's setup repair resized one cell (+14.6 ps), and its hold
+  repair added 523 hold cells; its incremental detailed route then stopped
+  with DRT-1231 on a scan-enable pin that it had not touched, as the
+  partition's had. The ECO stages now run the router again after taking up
+  the wires of the named cell, then of cells within 2 um, then every signal
+  wire ([runs/top_route_8.rst](runs/top_route_8.rst)). Until the top is
+  finished and signed off on the new partition, its sign-off figures, flat
+  timing, clock figures through the hierarchy, top scan shift and hand-off
+  set are those of the previous partition (153.36 um, top 654.48 x 207.36
+  um), which read SIGNOFF OPEN with only the IR row below open and every
+  project check passing ([runs/clean_rebuild_2.rst](runs/clean_rebuild_2.rst)).
 - The partition's ECO routes the whole design again on its guides (about
   40 minutes): on the new outline its incremental route stopped with
   DRT-1231 on a scan-enable pin that the ECO had not touched, whose access
@@ -113,9 +111,10 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
   +16.8 ps at SS and hold +5.3 ps at FF by sign-off; flat timing read func SS
   setup +4.2 ps (inside the partition) and func FF hold +4.2 ps.
 - A whole `make signoff` from a clean checkout of the last commit has not
-  been run end to end (it took 4 h 47 min on commit d4631b4). The partition's
-  figures come from `make` in a clone of 3c722dc, whose partition flow no
-  later commit changes.
+  been run end to end. The run of commit 398fbe2 built the partition and
+  signed it off in about 2 h 25 min, and the top to detailed routing in
+  another 1 h 40 min, before its first ECO stage stopped
+  ([runs/top_route_8.rst](runs/top_route_8.rst)).
 - The hold stage reads the slew stage's extraction, made without via
   resistance, for its choices, and only its closing report counts the kit's
   via resistances: an extraction in its own session ahead of the reroute
