@@ -500,14 +500,14 @@ not the sign-off command's.
    * - make signoff in a clean clone: top
      - lrb_top
      - 398fbe2, then 21e2c4e and fec3834 from the first ECO stage
-     - detailed route; first ECO stage (its route tried again after DRT-1231)
-     - -41.9 (routed, one clock-gating check); +14.6 after the ECO's setup repair
-     - -41.9
-     - -13.5 (routed)
+     - first ECO stage, routed on the router's second try after DRT-1231; the next stage stopped with the session
+     - +14.7 (ECO; -41.9 routed, on one clock-gating check)
      - 0
-     - 0 (detailed route)
-     - 21,580 (routed)
-     - partition clock pins 199.2 to 210.7 ps at SS; hierarchy skew 85.2 ps at SS, 84.9 ps at FF; worst sink slew 54.3 ps; the ECO's first detailed route stopped with DRT-1231 on an untouched scan-enable pin
+     - +0.8 (ECO; -13.5 routed)
+     - 0
+     - 0 (ECO's detailed route)
+     - 21,995 (1,217 hold cells, SLVT 1.6%)
+     - flow's extraction, both corners in one session; partition clock pins 206.3 to 215.8 ps at SS; hierarchy skew 83.2 ps at SS, 71.0 ps at FF; worst sink slew 54.3 ps
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of

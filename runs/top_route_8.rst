@@ -104,3 +104,39 @@ where the first had stopped:
    ECO route: DRT-1231 at u_error_log.gen_fifo\[8\]...value\[6\]$_DFF_P_/SE on try 1; wires of 4 nets of its cell taken up
        Completing 10% with 0 violations.
        Completing 20% with 357 violations.
+
+The second try read pin access for every one of the 30,998 instances and all
+216,852 guides, so after the error the router works on the whole design, not
+incrementally: 2,859 violations after its first iteration, none after its
+last, 37 minutes (a route that stays incremental takes about 27 minutes in
+this stage). Full pin access gave every standard-cell pin an access point
+(``#stdCellPinNoAp = 0``), so the fault lies in the incremental pin access;
+its cause inside the router is still not known. The ECO stage took 49 minutes
+in all (16:41 to 17:30) and its extraction read:
+
+.. code-block:: text
+
+   ECO route: routed on try 2
+   STAGE eco corner slow setup_wns 14.7 setup_tns 0.0 hold_wns 37.8
+   STAGE eco corner fast setup_wns 244.9 hold_wns 0.8 hold_tns 0.0
+   STAGE eco clock slow clk partition sinks 4 insertion 206.3 to 215.8 skew 9.6
+   STAGE eco clock slow clk hierarchy insertion 386.8 to 470.1 skew 83.2
+   STAGE eco clock fast clk hierarchy insertion 258.8 to 329.8 skew 71.0
+   STAGE eco clock worst sink slew 54.3
+   STAGE eco cells 21995 slvt 1.6% hold_cells 1217 clock_cells 314
+
+These are the flow's figures with both corners in one session, before the
+clock-pin slew and hold stages; the top has not yet been finished or signed
+off on the new partition. The clock-pin slew stage started next and was
+stopped with the session.
+
+Stage times for the whole run
+-----------------------------
+
+From this run, a whole ``make signoff`` needs about 1 h 55 min for the
+partition (synthesis to views), 25 min for the top's floorplan to global
+route, 42 min for its detailed route when nothing runs beside it, about
+30 min for each of the three ECO stages whose route stays incremental (49
+when it is tried again), and about 45 min for the top's sign-off run, with
+the partition's sign-off run and the checks beside the top's stages: about
+5 h 40 min in all.

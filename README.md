@@ -18,11 +18,12 @@ run (`--release`) reads SIGNOFF PASS as well. The top `lrb_top` has not yet
 been rebuilt on that partition to sign-off. Its last signed figures are from
 the previous, 153.36 um partition: SIGNOFF OPEN, every check passing but its
 IR drop, which stands in `signoff/pending` as a limit of the tool. On the new
-partition the top's detailed route is clean and its first ECO stage repairs
-the one setup miss, but that stage's incremental detailed route stopped on a
-pin without an access point (DRT-1231); the ECO stages now route again after
-taking up the wires around the named pin, and the top's ECO, finish and
-sign-off on the new partition are still to run.
+partition the top's detailed route is clean, and its first ECO stage
+repairs the one setup miss and, with its route tried again after a pin
+without an access point (DRT-1231), ends routed with setup +14.7 ps at SS and
+hold +0.8 ps at FF by the flow's own extraction; the clock-pin slew and hold
+stages, the finish and the top's sign-off on the new partition are still to
+run.
 Figures name the run that made them (see [runs/index.rst](runs/index.rst));
 paths through the RAMs and the RAMs' power rest on the kit's typical-only
 abstract views and are estimates.
@@ -90,7 +91,11 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
   with DRT-1231 on a scan-enable pin that it had not touched, as the
   partition's had. The ECO stages now run the router again after taking up
   the wires of the named cell, then of cells within 2 um, then every signal
-  wire ([runs/top_route_8.rst](runs/top_route_8.rst)). Until the top is
+  wire; on the rebuild the second try routed the whole design clean in 37
+  minutes, and the stage read setup +14.7 ps at SS, hold +0.8 ps at FF and
+  hierarchy skew 83.2 ps at SS ([runs/top_route_8.rst](runs/top_route_8.rst)).
+  The clock-pin slew and hold stages, the finish and sign-off have not run
+  on it. Until the top is
   finished and signed off on the new partition, its sign-off figures, flat
   timing, clock figures through the hierarchy, top scan shift and hand-off
   set are those of the previous partition (153.36 um, top 654.48 x 207.36
@@ -113,7 +118,8 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
 - A whole `make signoff` from a clean checkout of the last commit has not
   been run end to end. The run of commit 398fbe2 built the partition and
   signed it off in about 2 h 25 min, and the top to detailed routing in
-  another 1 h 40 min, before its first ECO stage stopped
+  another 1 h 40 min, before its first ECO stage stopped; from its stage
+  times a whole run takes about 5 h 40 min
   ([runs/top_route_8.rst](runs/top_route_8.rst)).
 - The hold stage reads the slew stage's extraction, made without via
   resistance, for its choices, and only its closing report counts the kit's
