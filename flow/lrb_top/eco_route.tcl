@@ -8,7 +8,10 @@
 # the wires of every signal net of cells within 2 um go too; the last try
 # routes every signal net again on the guides, as the partition's ECO does.
 # Clock nets keep their wires until that last try, since the clock balance
-# was measured on them. Any other error stops the stage.
+# was measured on them. Any other error stops the stage. After the error the
+# router reads pin access and guides for the whole design, so a second try
+# works on every net: on the top it routed clean in 37 minutes, against about
+# 27 for a route that stays incremental.
 proc eco_take_up {nets} {
   set count 0
   foreach net $nets {
