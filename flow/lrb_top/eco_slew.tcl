@@ -229,7 +229,18 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco_sl
 global_connect
 
 # DETAILED ROUTE
-eco_detailed_route $reports/eco_slew_drc.rpt "SLEW"
+# Only when a net was taken up. With nothing moved the routed database of
+# the ECO stage goes on as it is: on the 150.93 um partition's top the stage
+# found no leaf buffer to move, and a detailed route of the unchanged layout
+# still opened 216 M1/M2 spacing violations in its first pass and held them
+# for three passes (runs/top_route_8.rst).
+if {[dict size $touched] > 0} {
+  eco_detailed_route $reports/eco_slew_drc.rpt "SLEW"
+} else {
+  puts "SLEW route: no net changed, detailed route not run"
+  set drc [open $reports/eco_slew_drc.rpt w]
+  close $drc
+}
 set open_nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
