@@ -9,6 +9,8 @@ HIER_TOP_NETLIST ?= $(LRB_BUILD)/lrb_top/final/final.v
 HIER_TOP_SPEF ?= $(LRB_BUILD)/lrb_top/final/final.spef
 HIER_CHANNEL_NETLIST ?= $(LRB_BUILD)/lrb_channel/final/final.v
 HIER_CHANNEL_SPEF ?= $(LRB_BUILD)/lrb_channel/final/final.spef
+HIER_FLAT_SPEF ?= $(HIER_DIR)/flat.spef
+PYTHON ?= python3
 
 HIER_FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 HIER_CLOCK_RUNS := func_slow func_fast func_typical shift_slow shift_fast
@@ -24,8 +26,8 @@ define hier_session
 	@mkdir -p $(dir $(5))
 	@echo "$(notdir $(1)) $(2) $(3) -> $(5).log"
 	@env FLOW_DIR=$(CURDIR)/flow MODE=$(2) CORNER=$(3) SDC=$(4) REPORT=$(5) \
-	  TOP_NETLIST=$(HIER_TOP_NETLIST) TOP_SPEF=$(HIER_TOP_SPEF) \
-	  CHANNEL_NETLIST=$(HIER_CHANNEL_NETLIST) CHANNEL_SPEF=$(HIER_CHANNEL_SPEF) \
+	  TOP_NETLIST=$(HIER_TOP_NETLIST) FLAT_SPEF=$(HIER_FLAT_SPEF) \
+	  CHANNEL_NETLIST=$(HIER_CHANNEL_NETLIST) \
 	  $(STA) -no_init -no_splash -threads $(HIER_THREADS) -exit $(1) > $(5).log 2>&1; \
 	  status=$$?; grep -v "^ \|^Warning\|^$$" $(5).log | grep "MISS\|FAIL\|PASS\|Error"; exit $$status
 endef
@@ -33,12 +35,21 @@ endef
 mode_of = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 
+# PARASITICS OF THE FLAT DESIGN
+# One file: a net that crosses a partition pin is joined there from the
+# top's part and the partition's (scripts/flat_spef.py).
+$(HIER_FLAT_SPEF): $(HIER_TOP_SPEF) $(HIER_CHANNEL_SPEF) scripts/flat_spef.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/flat_spef.py --top $(HIER_TOP_SPEF) --channel $(HIER_CHANNEL_SPEF) \
+	  --instances u_channel0 u_channel1 u_channel2 u_channel3 --out $@.tmp
+	@mv $@.tmp $@
+
 # FLAT TIMING
 check-flat-timing: $(foreach run,$(HIER_FLAT_RUNS),$(HIER_DIR)/flat_$(run).verdict)
 	@grep -h "^FLAT .* setup_wns\|^FLAT .* boundary" $(^:.verdict=.log)
 	@echo "flat timing passes in $(HIER_FLAT_RUNS)"
 
-$(HIER_DIR)/flat_%.verdict: hier-always
+$(HIER_DIR)/flat_%.verdict: hier-always $(HIER_FLAT_SPEF)
 	$(call hier_session,scripts/flat_timing.tcl,$(call mode_of,$*),$(call corner_of,$*),$(CURDIR)/constraints/lrb_top_$(call mode_of,$*).sdc,$(HIER_DIR)/flat_$*)
 	@tail -1 $(HIER_DIR)/flat_$*.log | grep -qx "FLAT TIMING PASS"
 	@tail -1 $(HIER_DIR)/flat_$*.log > $@
@@ -48,7 +59,7 @@ check-clock-hierarchy: $(foreach run,$(HIER_CLOCK_RUNS),$(HIER_DIR)/clock_$(run)
 	@grep -h "^CLOCK .* sinks .* skew\|^CLOCK .* worst slew\|set_max_transition" $(^:.verdict=.log)
 	@echo "insertion and skew pass in $(HIER_CLOCK_RUNS)"
 
-$(HIER_DIR)/clock_%.verdict: hier-always
+$(HIER_DIR)/clock_%.verdict: hier-always $(HIER_FLAT_SPEF)
 	$(call hier_session,scripts/clock_hierarchy.tcl,$(call mode_of,$*),$(call corner_of,$*),$(CURDIR)/constraints/lrb_top_$(call mode_of,$*).sdc,$(HIER_DIR)/clock_$*)
 	@tail -1 $(HIER_DIR)/clock_$*.log | grep -qx "CLOCK HIERARCHY PASS"
 	@tail -1 $(HIER_DIR)/clock_$*.log > $@
@@ -56,21 +67,35 @@ $(HIER_DIR)/clock_%.verdict: hier-always
 hier-always:
 
 # BAD INPUTS
-# Flat timing must fail without the top's parasitics, and on the functional
-# SDC with 100 ps more setup uncertainty, which no path of the design meets.
-check-flat-timing-bad:
-	@rm -f $(HIER_DIR)/bad/*
+# Flat timing must fail without its parasitics, with the partitions' port
+# nets left apart from the top's (as two files read side by side gave them),
+# and on the functional SDC with 100 ps more setup uncertainty, which no path
+# of the design meets.
+check-flat-timing-bad: $(HIER_FLAT_SPEF)
+	@rm -f $(HIER_DIR)/bad/flat_* $(HIER_DIR)/bad/missing.verdict $(HIER_DIR)/bad/apart.* \
+	  $(HIER_DIR)/bad/tight.verdict
 	-$(MAKE) -f flow/hier_check.mk --no-print-directory $(HIER_DIR)/bad/missing.verdict \
-	  HIER_TOP_SPEF=$(HIER_DIR)/bad/no_such.spef
+	  HIER_FLAT_SPEF=$(HIER_DIR)/bad/no_such.spef
 	grep -q "FLAT func slow FAIL: missing input .*no_such.spef" $(HIER_DIR)/bad/flat_missing.log
 	test ! -e $(HIER_DIR)/bad/missing.verdict
+	$(PYTHON) scripts/flat_spef.py --top $(HIER_TOP_SPEF) --channel $(HIER_CHANNEL_SPEF) \
+	  --instances u_channel0 u_channel1 u_channel2 u_channel3 --leave-apart --out $(HIER_DIR)/bad/apart.spef
+	-$(MAKE) -f flow/hier_check.mk --no-print-directory $(HIER_DIR)/bad/apart.verdict \
+	  HIER_FLAT_SPEF=$(HIER_DIR)/bad/apart.spef
+	grep -q "FLAT func fast MISS: [0-9]* loads without parasitics" $(HIER_DIR)/bad/flat_apart.log
+	test ! -e $(HIER_DIR)/bad/apart.verdict
+	@rm -f $(HIER_DIR)/bad/apart.spef
 	-$(MAKE) -f flow/hier_check.mk --no-print-directory $(HIER_DIR)/bad/tight.verdict
 	grep -q "FLAT func slow MISS: setup WNS -" $(HIER_DIR)/bad/flat_tight.log
 	test ! -e $(HIER_DIR)/bad/tight.verdict
-	@echo "flat timing fails on a missing SPEF and on the tightened SDC, as it must"
+	@echo "flat timing fails on a missing SPEF, on port nets left apart and on the tightened SDC, as it must"
 
 $(HIER_DIR)/bad/missing.verdict: hier-always
 	$(call hier_session,scripts/flat_timing.tcl,func,slow,$(CURDIR)/constraints/lrb_top_func.sdc,$(HIER_DIR)/bad/flat_missing)
+	@touch $@
+
+$(HIER_DIR)/bad/apart.verdict: hier-always
+	$(call hier_session,scripts/flat_timing.tcl,func,fast,$(CURDIR)/constraints/lrb_top_func.sdc,$(HIER_DIR)/bad/flat_apart)
 	@touch $@
 
 $(HIER_DIR)/bad/tight.verdict: hier-always
@@ -79,7 +104,7 @@ $(HIER_DIR)/bad/tight.verdict: hier-always
 
 # The clock check must fail on the functional SDC with 150 ps of source
 # latency in front of clk and a 20 ps clock-path max transition.
-check-clock-hierarchy-bad:
+check-clock-hierarchy-bad: $(HIER_FLAT_SPEF)
 	@rm -f $(HIER_DIR)/bad/clock*
 	-$(MAKE) -f flow/hier_check.mk --no-print-directory $(HIER_DIR)/bad/clock.verdict
 	grep -q "CLOCK func slow MISS: clk insertion .* over 600 ps" $(HIER_DIR)/bad/clock_late.log

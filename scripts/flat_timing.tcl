@@ -4,9 +4,8 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set report $::env(REPORT)
 set top_netlist $::env(TOP_NETLIST)
-set top_spef $::env(TOP_SPEF)
+set flat_spef $::env(FLAT_SPEF)
 set channel_netlist $::env(CHANNEL_NETLIST)
-set channel_spef $::env(CHANNEL_SPEF)
 set sdc $::env(SDC)
 if {![info exists check_name]} {
   set check_name "FLAT TIMING"
@@ -30,7 +29,7 @@ proc miss {message} {
 # INPUTS
 set ram_masters {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64}
 set ram_libs [lmap master $ram_masters { string cat $kit_lib_dir/$master.lib }]
-foreach path [list $top_netlist $top_spef $channel_netlist $channel_spef $sdc {*}$ram_libs] {
+foreach path [list $top_netlist $flat_spef $channel_netlist $sdc {*}$ram_libs] {
   if {![file readable $path]} {
     fail "missing input $path"
   }
@@ -75,10 +74,10 @@ foreach master [dict keys $masters] {
 puts "$label instances $leaf_count"
 
 # PARASITICS
-read_spef $top_spef
-foreach partition $partitions {
-  read_spef -path $partition $channel_spef
-}
+# One file for the whole block (scripts/flat_spef.py): read side by side, the
+# top's file and each partition's kept a net that crosses a partition pin by
+# its driver's side only, and lost the other side's wire and loads.
+read_spef $flat_spef
 
 # CONSTRAINTS
 set ::clock_tree_built 1
@@ -150,14 +149,13 @@ if {[sta::pin_case_logic_value $scan_enable] eq "1"} {
 }
 
 # A set_load read after the parasitics is timed wrongly until they are read
-# again, so the top's file, which holds the port nets, is read once more.
-read_spef $top_spef
+# again, so the file, which holds the port nets, is read once more.
+read_spef $flat_spef
 
 # ANNOTATION
-# A net that crosses a partition pin is read from two files and joined at
-# the pin, which the annotation report still lists as partly annotated.
-# Only loads missing on the driver's own side count, and only drivers with
-# a load count as unannotated (unused RAM outputs have none).
+# Every load of an annotated driver must be in its network, on either side
+# of a partition pin. Only drivers with a load count as unannotated (unused
+# RAM outputs have none).
 proc scope {pin} {
   global partitions
   set head [lindex [split $pin /] 0]
@@ -186,9 +184,7 @@ foreach line $lines {
       }
     }
   } elseif {[regexp {^  (\S+)$} $line -> pin] && $section eq "partially unannotated"} {
-    if {[scope $pin] eq [scope $driver]} {
-      lappend partial "$driver -> $pin"
-    }
+    lappend partial "$driver -> $pin"
   } elseif {[string trim $line] ne ""} {
     fail "unexpected line in $annotation_file: $line"
   }
@@ -196,7 +192,7 @@ foreach line $lines {
 if {[dict size $counts] != 2} {
   fail "cannot read $annotation_file"
 }
-puts "$label unannotated loaded drivers [llength $unannotated], loads missing on the driver's side [llength $partial]"
+puts "$label unannotated loaded drivers [llength $unannotated], loads missing from their driver's network [llength $partial]"
 if {[llength $unannotated]} {
   miss "[llength $unannotated] loaded nets without parasitics, first [lrange $unannotated 0 4]"
 }
