@@ -1,17 +1,44 @@
 Sign-off status
 ---------------
 
-The block is not signed off. The partition ``lrb_channel``, on its 150.93 um
-outline, reads SIGNOFF PASS in its whole sign-off run and in its release
-run. The top ``lrb_top`` has not yet been rebuilt on that partition to
-sign-off. On the previous, 153.36 um partition it read SIGNOFF OPEN: every
-check passed but its static IR drop, which stands in ``signoff/pending`` as a
-limit of the tool. The sign-off analysis puts each partition's power on one
-point of each of its M6 supply straps and reads 2.14% against the top's 1.6%
-share. With the same power spread over each partition, the grid reads 1.04%.
+The block is not signed off. Both levels were rebuilt by ``make signoff`` in a
+clean clone with an empty HOME, on the 150.93 um partition (run record "Make
+signoff on the 150.93 um partition, and flat timing on joined parasitics").
+The partition ``lrb_channel`` reads SIGNOFF PASS in its whole sign-off run,
+with 29 checks passing and the outline goal met, and in its release run. The
+top ``lrb_top`` reads SIGNOFF OPEN, with 29 checks passing and only its static
+IR drop open. The project's own checks pass on both layouts: flat timing and
+the clock through the hierarchy, scan shift through every chain, the cell
+audit, the floorplan check, the breakdown by function, the reset check and the
+checks of this set.
 
-The top's timing margins on the previous partition were thin. Sign-off read
-setup +16.8 ps at SS and hold +5.3 ps at FF, and flat timing through the
-hierarchy read setup +4.2 ps at SS and hold +4.2 ps at FF in functional mode.
-A whole ``make signoff`` from a clean checkout of the last commit has not
-been run end to end.
+These items are open:
+
+* The top's static IR drop by sign-off is 2.07% on VDD and 2.21% on VSS
+  against its 1.6% share, at the centres of partitions 2 and 3. The analysis
+  puts each partition's power on one point of each of its M6 supply straps.
+  With the same power spread over each partition in 8 x 8 tiles, the grid
+  reads 0.96% and 0.94% (``check-ir-spread``). The item stands in
+  ``signoff/pending`` as a limit of the tool.
+* The run was moved between commits. It started in a clean clone of commit
+  6601004, and before its third phase, the checks, the clone was moved to
+  the two commits after it, which change only the flat-timing check, the
+  top's latency tables of this set (both now read one SPEF joined at the
+  partition pins) and the wording of the IR row in ``signoff/pending``. One
+  uninterrupted ``make signoff`` of the final commit is still to be made.
+* The top's timing margins are thin. Sign-off reads setup +9.9 ps at SS and
+  hold +1.8 ps at FF, and flat timing through the hierarchy reads setup
+  +6.4 ps at SS and hold +8.0 ps at FF in functional mode. The hold stage
+  left the +1.8 ps path (``ctl_pc6_cpl_ready`` into ``u_channel3``) as it
+  was, because a hold cell there would have cut its setup to 19.6 ps, under
+  the stage's 20 ps target.
+* The top's hold stage chooses its cells on an extraction without via
+  resistance. On the two earlier layouts probed, via resistance moved the port
+  paths' hold by under 0.5 ps.
+* A few mutants survive, each with no difference visible at a port, and the
+  retry queue's full-queue hold is never exercised from the ports.
+* The partition holds 46,650 standard cells against the plan's estimate of
+  26,000 instances.
+* The incremental detailed route of an ECO stage can stop with DRT-1231 on a
+  pin that the stage did not touch, and the stage then routes the whole
+  design again. The cause inside the router is not known.

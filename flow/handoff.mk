@@ -118,7 +118,7 @@ define latency_session
 	@echo "port latency $(1) $(2) -> $(HANDOFF_LOGS)/latency_$(1)_$(2).log"
 	@env FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) CORNER=$(2) SDC=$(HANDOFF_DIR)/$(1)/$(1)_func.sdc \
 	  REPORT=$(HANDOFF_LOGS)/latency_$(1)_$(2) \
-	  TOP_NETLIST=$(HANDOFF_DIR)/lrb_top/lrb_top.v TOP_SPEF=$(HANDOFF_DIR)/lrb_top/lrb_top.spef \
+	  TOP_NETLIST=$(HANDOFF_DIR)/lrb_top/lrb_top.v FLAT_SPEF=$(HANDOFF_LOGS)/flat.spef \
 	  CHANNEL_NETLIST=$(HANDOFF_DIR)/lrb_channel/lrb_channel.v CHANNEL_SPEF=$(HANDOFF_DIR)/lrb_channel/lrb_channel.spef \
 	  $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/port_latency.tcl \
 	  > $(HANDOFF_LOGS)/latency_$(1)_$(2).log 2>&1; \
@@ -133,8 +133,16 @@ HANDOFF_TOP_RUNS := $(foreach corner,$(HANDOFF_CORNERS),handoff-latency-lrb_top-
 $(HANDOFF_CHANNEL_RUNS): handoff-latency-lrb_channel-%: handoff-copy
 	$(call latency_session,lrb_channel,$*)
 
-$(HANDOFF_TOP_RUNS): handoff-latency-lrb_top-%: handoff-copy
+$(HANDOFF_TOP_RUNS): handoff-latency-lrb_top-%: handoff-copy $(HANDOFF_LOGS)/flat.spef
 	$(call latency_session,lrb_top,$*)
+
+# The top is read flat on one SPEF joined at the partition pins, made from
+# the set's own two files.
+$(HANDOFF_LOGS)/flat.spef: handoff-copy
+	$(PYTHON) scripts/flat_spef.py --top $(HANDOFF_DIR)/lrb_top/lrb_top.spef \
+	  --channel $(HANDOFF_DIR)/lrb_channel/lrb_channel.spef \
+	  --instances u_channel0 u_channel1 u_channel2 u_channel3 --out $@.tmp
+	@mv $@.tmp $@
 
 # SET, NOTES AND MANIFEST
 # The notes take their sign-off status from doc/handoff_notes.rst and their
