@@ -9,13 +9,13 @@ plan's review, and rows A to D a second review of the plan. Row E was found
 while the top level was designed. Rows G1 to G5 are a review of the outline
 change that sized the partition from the routed area of the first full pass.
 
-The state column names the run that shows each row's standing. "Both whole
-runs" are the sign-off runs of the clean rebuild on the 153.36 um outline,
-the partition's (SIGNOFF PASS) and the top's (SIGNOFF OPEN, only the IR row
-open). The project's own checks that a state names, ``make model`` aside,
-ran on that rebuild too. The partition has since been rebuilt and signed off
-on the 150.93 um outline, and rows R6, G1, G4 and G5 name that run; the top's
-rebuild on it is in progress, and rows G2 and G3 wait for it.
+The state column names the run that shows each row's standing. Both levels
+were rebuilt by one ``make signoff`` on the 150.93 um outline (run record
+"Make signoff on the 150.93 um partition, and flat timing on joined
+parasitics"). "Both whole runs" are its two sign-off runs, the partition's
+(SIGNOFF PASS) and the top's (SIGNOFF OPEN, only the IR row open). The
+project's own checks that a state names, ``make model`` aside, ran in the
+same ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -77,9 +77,9 @@ rebuild on it is in progress, and rows G2 and G3 wait for it.
      - signoff ir at both levels, with ``check-ir-spread`` standing in at the
        top. signoff grid at the top. ``check-bump-sources`` (the top's feed
        points are the bump sites of the integration notes).
-     - open: signoff ir of the top reads 2.13% (VDD) and 2.14% (VSS), a tool
-       row in signoff/pending. ``check-ir-spread`` passes at 1.04% and 1.02%.
-       The partition's ir (0.387%), the top's grid and ``check-bump-sources``
+     - open: signoff ir of the top reads 2.07% (VDD) and 2.21% (VSS), a tool
+       row in signoff/pending. ``check-ir-spread`` passes at 0.96% and 0.94%.
+       The partition's ir (0.378%), the top's grid and ``check-bump-sources``
        pass.
    * - R5
      - RAM hold at FF falls 18 to 35 ps short on about 1,400 inputs per
@@ -92,10 +92,10 @@ rebuild on it is in progress, and rows G2 and G3 wait for it.
      - ``check-clock-hierarchy`` (insertion and skew to every sink, RAMs
        included). Hold at FF in signoff slack. ``audit-routed`` (cell list).
        Hold-cell counts of the partition routes in the runs table.
-     - passes: ``check-clock-hierarchy`` (84.1 ps of skew at SS), hold at FF
-       +3.6 ps (partition) and +5.3 ps (top), ``audit-routed`` 0 off-list. The
+     - passes: ``check-clock-hierarchy`` (73.1 ps of skew at SS), hold at FF
+       +7.0 ps (partition) and +1.8 ps (top), ``audit-routed`` 0 off-list. The
        partition routes used 2,279 to 3,058 hold cells, over the 2,800 budget
-       on the second and fifth routes.
+       on the second and fifth routes, and 2,331 on the 150.93 um outline.
    * - R6
      - An outline sized to 54% at synthesis (132 um square) routes at 56 to 60%
        once scan, tree, hold and repair cells are added.
@@ -122,8 +122,8 @@ rebuild on it is in progress, and rows G2 and G3 wait for it.
      - minor
      - 400 ps each side, leaving 143 ps.
      - ``check-flat-timing`` (flat timing through the hierarchy).
-     - passes: ``check-flat-timing`` in func and shift at SS and FF (func SS
-       setup +4.2 ps, func FF hold +4.2 ps).
+     - passes: ``check-flat-timing`` on joined parasitics, in func and shift
+       at SS and FF (func SS setup +6.4 ps, func FF hold +8.0 ps).
    * - R9
      - The full-rate bounds left out the write pass and the read loop. With
        p = 2 a 62-cycle round trip gives 2.10 Tb/s, and a read slot is held for
@@ -353,8 +353,8 @@ against the requirements.
        ``rty_`` paths. Reset edges are recounted in the specification.
      - signoff timing of the partition (``rst_n`` budgeted with the ``rty_``
        ports). ``check-reset-x``.
-     - passes: the partition's whole run (SIGNOFF PASS, setup +4.1 ps, hold
-       +3.6 ps) and ``check-reset-x``.
+     - passes: the partition's whole run (SIGNOFF PASS, setup +13.7 ps, hold
+       +7.0 ps) and ``check-reset-x``.
    * - G1
      - On the 150.93 um outline the tracker's top edge is 8.45 um from the
        partition's top edge, inside the 8.64 um band the specification gave.
@@ -374,7 +374,9 @@ against the requirements.
        the specification says so.
      - The top's detailed route (0 violations). signoff routing and signoff
        timing of the top.
-     - pending the top's rebuild on the 150.93 um partition.
+     - passes: the top's detailed route has 0 violations, and signoff
+       routing and signoff timing of the top pass (setup +9.9 ps at SS, hold
+       +1.8 ps at FF).
    * - G3
      - The ``rty_``, ``log_`` and ``cfg_`` budget leaves 143 ps, so 30 ps of
        uncertainty, 30 ps of OCV on the unshared clock and a capture clock
@@ -386,8 +388,10 @@ against the requirements.
        clocks.
      - ``check-flat-timing`` (the ``rty_``, ``log_`` and ``cfg_`` paths timed
        flat).
-     - pending the top's rebuild on the 150.93 um partition.
-       ``check-flat-timing`` passed on the 153.36 um clean rebuild.
+     - passes: ``check-flat-timing`` on joined parasitics. At SS the
+       ``rty_`` paths read setup +152.0 ps, the ``log_`` paths +308.6 ps and
+       the ``cfg_`` paths +51.9 ps; at FF their hold is +32.7, +53.0 and
+       +97.1 ps.
    * - G4
      - The outline table paired a 49.9% placed figure from an earlier
        placement with the first full pass's 52.3% routed, which implies

@@ -10,12 +10,11 @@ chip places 64 copies between its memory controllers and PHYs. Each copy is
 controller port buffers fill a strip 49.95 um deep along the top (controller)
 edge (specification, section Floorplan).
 
-The block is not signed off (section `Open items`_). Partition figures
-are from its build on the present 150.93 um outline (run record "Partition
-on the 54% outline"). Top figures, and figures through the hierarchy, are
-from the top's clean rebuild on the previous outline, with 153.36 um
-partitions in a 654.48 x 207.36 um top (run record "Hold stage read as
-sign-off reads it"), until the top is rebuilt on the present partition. Figures that rest on the RAMs' abstract views are marked as
+The block is not signed off (section `Open items`_). Both levels were
+rebuilt by ``make signoff`` in a clean clone on the 150.93 um partition, and
+the figures of both levels and through the hierarchy are from that run (run
+record "Make signoff on the 150.93 um partition, and flat timing on joined
+parasitics"). Figures that rest on the RAMs' abstract views are marked as
 estimates. The kit gives the RAMs a typical view only, which every corner
 loads, with their arcs derated by 10%, and the IR analysis takes each RAM at
 the power that the specification gives it (section Memories).
@@ -158,48 +157,62 @@ every sink, RAMs included, and at most 100 ps skew.
 
    * - ``clk`` insertion and skew
      - budget or limit
-     - landed top
-   * - top trunk to each partition pin
+     - final layouts
+   * - top trunk to each partition pin, at SS (top alone)
      - 250 ps
-     -
-   * - partition, pin to every sink
+     - 206.2 to 215.8 ps
+   * - partition, pin to every sink, at SS (partition alone)
      - 300 ps
-     -
+     - 220.3 to 290.7 ps
    * - spare
      - 50 ps
      -
    * - insertion through the hierarchy at SS
      - 600 ps
-     - 383.4 to 467.5 ps
+     - 381.1 to 454.2 ps
    * - insertion through the hierarchy at FF
      - 600 ps
-     - 248.1 to 321.6 ps
+     - 242.5 to 318.9 ps
+   * - insertion through the hierarchy at TT
+     - 600 ps
+     - 301.9 to 362.0 ps
    * - skew through the hierarchy at SS, FF and TT
      - 100 ps
-     - 84.1, 73.4 and 62.7 ps
+     - 73.1, 76.4 and 60.1 ps
 
-The measured figures are from ``check-clock-hierarchy`` on the landed top
-(the clean rebuild) and include the RAM clock pins, whose load comes from the
-typical-only view, so they are estimates.
+The measured figures are from the final layouts (run record "Make signoff on
+the 150.93 um partition, and flat timing on joined parasitics"). The first
+two rows are read on each level by itself, so they do not add up to the
+figures through the hierarchy. Those come from ``check-clock-hierarchy``,
+which reads the block flat from one SPEF in which each net that crosses a
+partition pin is one network. All include the RAM clock pins, whose load
+comes from the typical-only view, so they are estimates. On the top alone at
+SS, the clock reaches the top's own flops at 434.1 to 457.7 ps and its two
+RAMs at 449.9 to 455.0 ps. ``ring_clk`` reaches the ring node with 65.1 ps of
+skew at SS.
 
 Port latency and balance
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets (380 ps outside the block for the controller, 425 ps for the
 PHY and 5.0 ns for the ring) count from the mean clock arrival at the block's
-registers at each corner. The constraints take the register nearest that
-mean as their reference (``at_mean_arrival``), and sign-off holds the
-registers on port paths within 47 ps (5% of the period) of it. In the
-partition's sign-off run they lie within 31.8 ps. So the budgets hold as
+registers at each corner. In the partition that mean is 219.4 ps from its
+``clk`` pin at SS, 144.6 ps at FF and 170.5 ps at TT. The constraints take
+the register nearest the mean as their reference (``at_mean_arrival``), and
+sign-off holds the registers on port paths within 5% of the period of it,
+47 ps on ``clk`` and 500 ps on ``ring_clk``. In the sign-off runs of the
+final layouts they lie within 31.8 ps in the partition, and within 5.3 ps on
+``clk`` and 49.0 ps on ``ring_clk`` at the top. So the budgets hold as
 written only when the controller's and the PHY's interface registers are
 clocked at the same time as the block's port registers.
 
 The table ``lrb_top_clock_latency.csv`` in the hand-off set gives, for every
 port but the clock ports, the rising clock arrival at the registers behind it
 from the block's clock pin, at SS, FF and TT (``corner`` reads ``slow``,
-``fast`` or ``typical``). It is read flat, with the partition's netlist and
-SPEF at each of its four copies. ``lrb_channel_clock_latency.csv`` gives the
-same for the partition alone.
+``fast`` or ``typical``). It is read flat, with the partition's netlist at
+each of its four copies and the parasitics of both levels joined at the
+partition pins into one SPEF, as flat timing reads them.
+``lrb_channel_clock_latency.csv`` gives the same for the partition alone.
 
 .. list-table::
    :header-rows: 1
@@ -314,27 +327,29 @@ analysis run again with its own sites.
    :header-rows: 1
    :widths: 40 20 40
 
-   * - static IR drop, worst rail
+   * - static IR drop
      - share
-     - landed layouts (estimate)
-   * - partition, sign-off
+     - final layouts (estimate)
+   * - partition, sign-off, worst rail
      - 0.4%
      - 0.378%
    * - top, sign-off
      - 1.6%
-     - 2.14%, open as a tool limit
+     - 2.07% (VDD) and 2.21% (VSS), open as a tool limit
    * - top, partition power spread (``check-ir-spread``)
      - 1.6%
-     - 1.04%
+     - 0.96% (VDD) and 0.94% (VSS)
 
 The sign-off analysis at the top takes each partition as one block and puts
 its power on one point of each M6 supply strap, on the partition's centre
 line, which reads about twice the drop of the same power spread over the
-partition. ``make check-ir-spread`` solves the top's grid with each
-partition's power laid over 8 x 8 tiles by its own instance power map, and
-holds that to the 1.6% share (run record "Static IR drop of the top"). All
-three figures take the RAMs at the specification's powers, 17.2 mW per
-partition and 3.5 mW at the top, so they are estimates.
+partition, worst at the centres of partitions 2 and 3. ``make
+check-ir-spread`` solves the top's grid with each partition's power laid over
+8 x 8 tiles by its own instance power map, and holds that to the 1.6% share
+(run record "Static IR drop of the top"). The figures are from the run record
+"Make signoff on the 150.93 um partition, and flat timing on joined
+parasitics". All three take the RAMs at the specification's powers,
+17.2 mW per partition and 3.5 mW at the top, so they are estimates.
 
 Resets and link restart
 -----------------------
@@ -606,31 +621,51 @@ on them.
 Open items
 ----------
 
-The partition reads SIGNOFF PASS in its whole sign-off run and in its
-release run. The top, on the previous partition, reads SIGNOFF OPEN, with 28
-checks passing and only its static IR drop open; the top on the present
-partition has not been routed or signed off yet. Timing crosses the
-typical-only RAM views, so it is an estimate.
+The partition reads SIGNOFF PASS in its whole sign-off run, with 29 checks
+passing and the outline goal met, and in its release run. The top reads
+SIGNOFF OPEN, with 29 checks passing and only its static IR drop open. Its
+detailed route has no violation, DRC reports no violation of its 258 rules,
+and LVS is clean. The project's own checks pass on both final layouts: scan
+shift through every chain, the cell audit (0 off-list cells), the floorplan
+check, the breakdown by function, the reset check, flat timing and the clock
+through the hierarchy, ``check-ir-spread`` and the checks of the hand-off set.
+All of these are from the run record "Make signoff on the 150.93 um partition,
+and flat timing on joined parasitics". Timing crosses the typical-only RAM
+views, so it is an estimate.
 
-* The top's IR drop by sign-off is 2.14% against its 1.6% share. The
-  analysis puts each partition's power on one point of each M6 supply strap,
-  and the same grid with that power spread over the partition reads 1.04%
+* The top's IR drop by sign-off is 2.07% on VDD and 2.21% on VSS against its
+  1.6% share, at the centres of partitions 2 and 3. The analysis puts each
+  partition's power on one point of each M6 supply strap, and the same grid
+  with that power spread over the partition reads 0.96% and 0.94%
   (``check-ir-spread``). The item stays open in ``signoff/pending`` as a
   limit of the tool.
-* Timing margins are thin. Sign-off reads setup +16.8 ps at SS and hold
-  +5.3 ps at FF on the top, and +13.7 ps and +7.0 ps on the partition. Flat
-  timing through the hierarchy reads setup +4.2 ps at SS and hold +4.2 ps at
-  FF in functional mode.
-* A whole ``make signoff`` from a clean checkout of the last commit has not
-  been run end to end. The top's figures are from the clean build of commit
-  d4631b4 with its hold stage, finish and views made again at commit
-  0e70f4c, on the previous partition.
+* The figures come from one ``make signoff`` that was moved between commits.
+  It started at commit 6601004, and before its third phase, the checks, the
+  clone was moved to commit e62d9d9, which changes only the flat-timing
+  check, the hand-off's latency tables and the wording of the IR row in
+  ``signoff/pending``. One uninterrupted ``make signoff`` of the final
+  commit is still to be made.
+* Timing margins at the top are thin. Sign-off reads setup +9.9 ps at SS
+  (``phy_pc1_ack_seq[4]`` into ``u_channel0``) and hold +1.8 ps at FF
+  (``ctl_pc6_cpl_ready`` into pin ``ctl_pc0_cpl_ready`` of ``u_channel3``).
+  The hold stage left that path as it was, because a hold cell there would
+  have cut its setup to 19.6 ps, under the stage's 20 ps target. Flat timing
+  through the hierarchy reads setup +6.4 ps at SS and hold +8.0 ps at FF in
+  functional mode. The partition's own sign-off reads setup +13.7 ps and
+  hold +7.0 ps.
 * The top's hold stage chooses its cells on an extraction without via
   resistance, and only its closing report counts the kit's via resistances.
-  On both layouts probed, via resistance moved the port paths' hold by under
-  0.5 ps.
+  On the two layouts probed, both tops on the earlier 153.36 um partition,
+  via resistance moved the port paths' hold by under 0.5 ps.
 * A few mutants survive, each with no difference visible at a port, and the
   retry queue's full-queue hold is never exercised from the ports, since the
   queue never holds more than two requests.
 * The partition holds 46,650 standard cells against the plan's estimate of
   26,000 instances (run record "Partition size by function").
+* The incremental detailed route of an ECO stage can stop with DRT-1231 on a
+  pin that the stage did not touch. The partition's ECO therefore routes
+  every signal net again on its guides. The top's ECO stages take up the
+  wires near the named pin and run the router again, which then routes the
+  whole design. In the run record "Top on the 150.93 um partition: a make
+  signoff of commit 398fbe2" that took 37 minutes, against about 27 for a
+  route that stays incremental. The cause inside the router is not known.

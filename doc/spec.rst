@@ -974,7 +974,7 @@ The partition pitch is a whole number of M5 strap pitches (75 x 2.16 = 162 um),
 so the channel between partitions is 11.07 um (12 um at most). The die is
 2 x 4.32 + 4 x 150.93 + 3 x 11.07 = 645.57 um wide and 6.48 + 150.93 + 49.95
 = 207.36 um high, the height rounded up to a whole 2.16 um step. The strip
-takes 4.32 um of clearance under the top's RAMs, their 42 um and 3.36 um to
+takes 4.59 um of clearance under the top's RAMs, their 42 um and 3.36 um to
 the top edge. The plan's 600 x 200 um assumed the 139 um partition.
 
 * The four partitions sit in a row in name order, their bottoms at y = 6.48 um,
@@ -1000,9 +1000,16 @@ the top edge. The plan's 600 x 200 um assumed the 139 um partition.
 
 The top has 10,013 signal ports, of which 4,656 controller and 5,232 PHY
 ports, and one port buffer each. The plan counted about 14,000 instances, of
-which 9,900 port buffers. The first synthesis gives 9,429 logic cells against
-the plan's 4,100, so the placed top will hold about 19,500, within its limit of
-28,000 cells.
+which 9,900 port buffers. The first synthesis gave 9,429 logic cells against
+the plan's 4,100, so we expected the placed top to hold about 19,500, within
+its limit of 28,000 cells.
+
+The final top (run record "Make signoff on the 150.93 um partition, and flat
+timing on joined parasitics") is built on this floorplan and holds 22,002
+placed cells, of which 1,225 are hold cells and 314 clock tree cells, with an
+SLVT share of 1.6% and 446,598 um of signal wire. Its detailed route ends with
+no violation, DRC reads 0 over 258 rules, LVS is clean, and the floorplan
+check passes.
 
 Power grid and IR drop
 ----------------------
@@ -1024,26 +1031,58 @@ M9        mesh and pins, VDD and VSS        2.0         9.0 per net
           alternating 4.5 um apart
 ========  ================================  ==========  ==========
 
-M8 and M9 carry no signals, so they are wide: both at the deck's 2 um maximum
-(M9.W.5; the technology LEF has no such limit). A bump's 16 um pad covers two
-M9 straps of its net, 9 um apart. Both layers at 1.6 um, with M9 straps 45 um
-apart per net, left 2.0% of drop with each partition's power spread over its
-area, against the top's 1.6%; 8 um M9 straps under each bump read 1.1% but
-break the deck's width rule.
+M8 and M9 carry no signals, so they are wide. Both are at the deck's 2 um
+maximum (M9.W.5), a limit that the technology LEF does not hold. A bump's
+16 um pad covers two M9 straps of its net, 9 um apart. The widths were chosen
+on an earlier top layout (run record "Static IR drop of the top"). There,
+both layers at 1.6 um, with M9 straps 45 um apart per net, left 2.0% of drop
+with each partition's power spread over its area, against the top's 1.6%.
+M9 straps 8 um wide under each bump read 1.1% but break the deck's width
+rule.
 
 The limit of 2% static IR drop per rail is shared between the levels, since
 their drops add: 0.4% in the partition and 1.6% at the top. The plan's estimate
 of about 190 mW in 572 x 190 um (1.75 W/mm2) put the top's drop at 1.4 to 1.9%
-with 50 um bumps, hence the 1.6% share and the 45 um pitch. The larger die
-lowers the density to about 1.4 W/mm2. The partition's short path from its M6
-pins to its cells needs about 0.3%. Each RAM is taken at the power in the
-memories table.
+with 50 um bumps, hence the 1.6% share and the 45 um pitch. The final block
+draws 439.3 mW by sign-off, with each partition counted at 104.7 mW, which is
+3.3 W/mm2 over the 645.57 x 207.36 um die. The partition's short path from its
+M6 pins to its cells was expected to need about 0.3%. Each RAM is taken at the
+power in the memories table.
 
 A first estimate of the placed partition, with the Liberty's RAM power (70 mW
 in all instead of the table's 17.2 mW) and 20% input activity, gave 0.58% at
 the 64x28 RAM's supply bars and at most 0.32% at the standard cells. The RAM
 figure is over the 0.4% share with four times the table's RAM power, and the
 sign-off run at the table's powers decides.
+
+The final layouts read the drops below (run record "Make signoff on the
+150.93 um partition, and flat timing on joined parasitics"). They take the
+RAMs at the table's powers, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - static IR drop
+     - share
+     - final layouts
+   * - partition, sign-off, worst rail
+     - 0.4%
+     - 0.378%
+   * - top, sign-off
+     - 1.6%
+     - 2.07% (VDD), 2.21% (VSS), open as a limit of the tool
+   * - top, partition power spread (``check-ir-spread``)
+     - 1.6%
+     - 0.96% (VDD), 0.94% (VSS)
+
+The top's sign-off analysis takes each partition as one block and puts its
+power on one point of each of the partition's M6 supply straps, on the
+partition's centre line. Its worst drop is therefore at the centres of
+partitions 2 and 3. ``check-ir-spread`` solves the same grid with each
+partition's power laid over 8 x 8 tiles by its own instance power map, and
+holds that to the 1.6% share. The top's sign-off IR row stays open in
+``signoff/pending`` as a limit of the tool.
 
 Clocks
 ======
@@ -1062,14 +1101,15 @@ spare                             50
 total insertion                   600
 ================================  ======
 
-The top builds a balanced trunk along the strip to each partition's clock pin,
-and balances its own flops and RAMs to the partitions' internal latency (about
-550 ps). The RAMs' clock pins join the register tree after the tree is built,
-balanced with the flops, since the macro tree that the tree builder makes on its
-own clocks them early. Their 50 ps hold at FF is met by hold cells on the RAM
-inputs, 1,400 to 2,800 per partition, and not by clocking the RAMs early, which
-would spend the skew budget. This figure rests on the typical-only RAM view and
-is an estimate.
+The top builds a balanced trunk along the strip to each partition's clock pin.
+It then delays the tree of its own flops and RAMs until their arrivals are
+centred on the trunk's arrival plus the middle of the partition's internal
+latency, at the slow corner. The RAMs' clock pins join the register tree after
+the tree is built, balanced with the flops, since the macro tree that the tree
+builder makes on its own clocks them early. Their 50 ps hold at FF is met by
+hold cells on the RAM inputs, 1,400 to 2,800 per partition, and not by
+clocking the RAMs early, which would spend the skew budget. This figure rests
+on the typical-only RAM view and is an estimate.
 
 In the partition the 24 RAM clock pins of the 14 RAMs leave the clock net
 before the tree is built. Afterwards each pin gets its own buffer, a copy of
@@ -1086,14 +1126,66 @@ stage to one subtree and nothing else. In the ECO a flop more than 20 um from
 its driver, or on a net that also drives buffers, moves to the nearest leaf
 net of its own gated or free tree that clocks registers.
 
-The first partition tree reached every one of its 6,768 sinks in 259 to 289 ps
-at the slow corner, within the 300 ps share, with 30 ps of skew, and hold
-repair took 1,482 hold cells. These figures include the RAM clock pins and rest
-on the abstract RAM views, so they are estimates.
+The final layouts give the arrivals below (run record "Make signoff on the
+150.93 um partition, and flat timing on joined parasitics"). The rows of a
+level alone are read on that level's own layout, the top's with the
+partition's timing views. The rows through the hierarchy are from
+``check-clock-hierarchy``, which reads the whole block flat from one SPEF in
+which each net that crosses a partition pin is one network. The sessions
+differ, so the rows of the two levels do not add up to the flat ones. The
+figures rest on the abstract RAM views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - ``clk`` arrival (ps)
+     - SS
+     - FF
+     - TT
+   * - partition alone, flops, from its ``clk`` pin
+     - 223.3 to 290.7
+     - 146.4 to 198.0
+     -
+   * - partition alone, RAM clock pins (14 RAMs)
+     - 220.3 to 265.1
+     -
+     -
+   * - partition alone, mean latency of its registers
+     - 219.4
+     - 144.6
+     - 170.5
+   * - top alone, partition ``clk`` pins, from the top's ``clk`` pin
+     - 206.2 to 215.8
+     - 143.6 to 149.9
+     -
+   * - top alone, top flops
+     - 434.1 to 457.7
+     -
+     -
+   * - top alone, top RAM clock pins (2 RAMs)
+     - 449.9 to 455.0
+     -
+     -
+   * - flat, every sink through the hierarchy
+     - 381.1 to 454.2
+     - 242.5 to 318.9
+     - 301.9 to 362.0
+   * - flat, skew through the hierarchy
+     - 73.1
+     - 76.4
+     - 60.1
+
+At SS the trunk takes at most 215.8 ps of its 250 ps and the partition at
+most 290.7 ps of its 300 ps. Through the hierarchy every sink is within the
+600 ps insertion and the 100 ps skew at each corner. The slew at the pins of
+the clock tree is at most 17.3 ps in the partition and 51.7 ps at the top at
+TT, against the limit of 60 ps.
 
 ``ring_clk`` (10 ns) is asynchronous to ``clk`` and reaches only the ring node
-at the top. The only crossings are the handshake and the two reset-status
-levels, each through ``lrb_sync``. In ``shift`` both clocks run at 10 ns.
+at the top, with 65.1 ps of skew at SS on the final layout. The only crossings
+are the handshake and the two reset-status levels, each through ``lrb_sync``.
+In ``shift`` both clocks run at 10 ns.
 
 Clock gates sit only on wide pipeline registers. Each is enabled by its
 register's valid or by reset, so that a gated register still sees the edge

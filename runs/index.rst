@@ -508,6 +508,28 @@ not the sign-off command's.
      - 0 (ECO's detailed route)
      - 21,995 (1,217 hold cells, SLVT 1.6%)
      - flow's extraction, both corners in one session; partition clock pins 206.3 to 215.8 ps at SS; hierarchy skew 83.2 ps at SS, 71.0 ps at FF; worst sink slew 54.3 ps
+   * - make signoff of the final layouts: partition
+     - lrb_channel
+     - 6601004, clean clone, empty HOME
+     - whole sign-off (SIGNOFF PASS, 29 pass, goal met); release run of the same layout SIGNOFF PASS, 29 pass
+     - +13.7 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 46,650 (2,331 hold cells, SLVT 2.1%)
+     - stage logs equal the 398fbe2 build's line for line; check-reset-x and scan shift 8 of 8 pass
+   * - make signoff of the final layouts: top
+     - lrb_top
+     - 6601004 stages, e62d9d9 checks (clone moved before the third phase)
+     - slew stage with nothing to move, hold stage (7 hold cells), fill, GDS, views, whole sign-off (SIGNOFF OPEN, 29 pass, ir open) and the checks of the third phase
+     - +9.9 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 0
+     - 0 (sign-off, 258 rules)
+     - 22,002 (1,225 hold cells, SLVT 1.6%)
+     - IR 2.07%/2.21% by sign-off, 0.96%/0.94% spread; clock-pin slew 51.7 ps at TT; flat func SS setup +6.4, func FF hold +8.0 on joined parasitics; skew through the hierarchy 73.1 ps at SS
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of
@@ -538,4 +560,5 @@ Records:
 * `Partition on the 54% outline <partition_outline_2.rst>`_
 * `Partition size by function <partition_size.rst>`_
 * `Top on the 150.93 um partition: a make signoff of commit 398fbe2 <top_route_8.rst>`_
-* Worst paths at placement: ``lrb_channel_place_paths.txt``, ``lrb_top_place_paths.txt``; the top's routed worst paths: ``lrb_top_route_paths.txt``
+* `Make signoff on the 150.93 um partition, and flat timing on joined parasitics <clean_rebuild_3.rst>`_
+* Worst paths at placement: ``lrb_channel_place_paths.txt``, ``lrb_top_place_paths.txt``; routed worst paths of the final layouts: ``lrb_channel_route_paths.txt``, ``lrb_top_route_paths.txt``

@@ -9,32 +9,28 @@ returns completions in request order. It is built in SystemVerilog for ASAP7
 at 1.06 GHz (943 ps) as four hardened `lrb_channel` partitions under
 `lrb_top`.
 
-![routed partition on the 150.93 um outline](runs/lrb_channel_route.png)
+![routed top: four partitions along the PHY edge, the top's logic and RAMs in the strip above](runs/lrb_top_route.png)
 
-The design is **not signed off**. The partition `lrb_channel` is: on its
-150.93 um outline (22,780 um2, at 54% routed utilization) its whole
-`signoff run` reads SIGNOFF PASS with the outline goal met, and the release
-run (`--release`) reads SIGNOFF PASS as well. The top `lrb_top` has not yet
-been rebuilt on that partition to sign-off. Its last signed figures are from
-the previous, 153.36 um partition: SIGNOFF OPEN, every check passing but its
-IR drop, which stands in `signoff/pending` as a limit of the tool. On the new
-partition the top's detailed route is clean, and its first ECO stage
-repairs the one setup miss and, with its route tried again after a pin
-without an access point (DRT-1231), ends routed with setup +14.7 ps at SS and
-hold +0.8 ps at FF by the flow's own extraction; the clock-pin slew and hold
-stages, the finish and the top's sign-off on the new partition are still to
-run.
-Figures name the run that made them (see [runs/index.rst](runs/index.rst));
-paths through the RAMs and the RAMs' power rest on the kit's typical-only
-abstract views and are estimates.
+The partition `lrb_channel` is signed off: on its 150.93 um outline (22,780
+um2, 53.7% routed utilization against the 54% target) its whole `signoff
+run` reads SIGNOFF PASS with the outline goal met, and so does its release
+run. The top `lrb_top` is **not signed off**: its whole run reads SIGNOFF
+OPEN with 29 checks passing and one open, the static IR drop, which stands
+in `signoff/pending` as a limit of the tool (the analysis puts each
+partition's power on one point of each supply strap and reads 2.07% on VDD
+and 2.21% on VSS against the top's 1.6% share; the same grid with that power
+spread over each partition reads 0.96%, `check-ir-spread`). Every project
+check passes on both layouts. Paths through the RAMs and the RAMs' power
+rest on the kit's typical-only abstract views and are estimates.
 
-Partition figures are from `make signoff` in a clean clone of commit 398fbe2
-with an empty HOME, which repeated the earlier build of commit 3c722dc line
-for line ([runs/top_route_8.rst](runs/top_route_8.rst),
-[runs/partition_outline_2.rst](runs/partition_outline_2.rst)). Top figures,
-and the hierarchy figures that include the top, are from the clean rebuild of
-commit d4631b4 with the hold stage, finish and views of commit 0e70f4c, on
-the previous partition ([runs/clean_rebuild_2.rst](runs/clean_rebuild_2.rst)).
+Figures are from `make signoff` in a clean clone with an empty HOME, started
+at commit 6601004 and moved, before its third phase (the checks), to commit
+e62d9d9, which changes only the flat-timing check, the hand-off's latency
+tables and the wording of the IR row; the stages and the partition's
+sign-off run are those of 6601004 ([runs/clean_rebuild_3.rst](runs/clean_rebuild_3.rst),
+[runs/index.rst](runs/index.rst)). The release runs were made on a copy of
+the same layouts in another clone, whose netlists and DEF files of both
+levels are byte for byte those of the run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,90 +39,83 @@ the previous partition ([runs/clean_rebuild_2.rst](runs/clean_rebuild_2.rst)).
 | read latency, error-free | 7 cycles | 5 cycles | bench run test=latency |
 | bench, both levels | every run passes | 11 of 11 runs at each level, and the partition-only reset run | whole runs |
 | coverage | 90% lines and branches | 100% / 100% (partition), 99.5% / 99.5% (top) | whole runs |
-| mutants | 85% and 70% | 96.7% / 100% (partition; 93.3% by the top bench alone), 93.3% / 95% (top) | whole runs |
-| setup at SS, 943 ps | met | +13.7 ps (partition), +16.8 ps (top, previous partition) | whole runs |
-| hold at FF | met | +7.0 ps (partition), +5.3 ps (top, previous partition) | whole runs |
-| flat timing, both levels, func and shift at SS and FF | met | pass on the previous partition (func SS setup +4.2 ps, func FF hold +4.2 ps); not yet run on the new one | `check-flat-timing` |
-| insertion through the hierarchy | 600 ps | 383.4 to 467.5 ps at SS (previous partition) | `check-clock-hierarchy` |
-| skew through the hierarchy | 100 ps | 84.1 ps at SS, 73.4 ps at FF, 62.7 ps at TT (previous partition) | `check-clock-hierarchy` |
-| port skew, partition | 47 ps | 31.8 ps | partition whole run |
-| clock-pin slew at TT | 60 ps | 17.3 ps (partition), 48.2 ps (top, previous partition) | whole runs |
+| mutants | 85% and 70% | 96.7% / 100% (partition), 93.3% / 95% (top) | whole runs |
+| setup at SS, 943 ps | met | +13.7 ps (partition), +9.9 ps (top) | whole runs |
+| hold at FF | met | +7.0 ps (partition), +1.8 ps (top) | whole runs |
+| flat timing, both levels, func and shift at SS and FF | met | func SS setup +6.4 ps, func FF hold +8.0 ps; shift passes | `check-flat-timing` |
+| insertion through the hierarchy | 600 ps | 381.1 to 454.2 ps at SS | `check-clock-hierarchy` |
+| skew through the hierarchy | 100 ps | 73.1 ps at SS, 76.4 ps at FF, 60.1 ps at TT | `check-clock-hierarchy` |
+| port skew | 47 ps | 31.8 ps (partition), 5.3 ps (top) | whole runs |
+| clock-pin slew at TT | 60 ps | 17.3 ps (partition), 51.7 ps (top) | whole runs |
 | slew, capacitance, fanout | Liberty's and the SDC's | met (partition, top) | whole runs |
-| IR drop | 0.4% partition, 1.6% top | 0.378% partition; top 2.14% by sign-off (open, tool limit), 1.04% with partition power spread (previous partition) | whole runs, `check-ir-spread` |
-| DRC | no new rule | 0 on 52 of 256 windows (partition), 0 on 278 of 1,386 windows on the top (previous partition) | whole runs |
-| LVS | clean | clean (partition), clean (top, previous partition) | whole runs |
-| scan shift, every chain | passes | 8 of 8 (partition), 35 of 35 (top, previous partition) | `check-scan-shift-*` |
-| off-list cells | 0 | 0 (partition, routed; top, previous partition) | `audit-routed` |
+| IR drop | 0.4% partition, 1.6% top | 0.378% partition; top 2.07% / 2.21% by sign-off (open, tool limit), 0.96% / 0.94% with partition power spread | whole runs, `check-ir-spread` |
+| DRC | no new rule | 0 (partition: 52 windows; top: 258 rules on 273 windows) | whole runs |
+| LVS | clean | clean (partition, top) | whole runs |
+| scan shift, every chain | passes | 8 of 8 chains (partition), 35 of 35 (top) | `check-scan-shift-*` |
+| off-list cells | 0 | 0 (partition, 46,650 standard cells; top, 22,002) | `audit-routed` |
 | SLVT share | 35% | 2.1% (partition), 1.6% (top) | `audit-routed` |
 | partition outline | 22,800 um2 | 22,780 um2, 150.93 um square | partition whole run (goal) |
 | partition utilization | 54% | 53.7% routed (53.0 to 55.0% held) | `check-floorplan-routed` |
-| channels between partitions | 12 um | 11.07 um | top floorplan |
+| channels between partitions | 12 um | 11.07 um | top floorplan, `check-floorplan-routed` |
 | partition instances | about 26,000 | 46,650 standard cells routed (open; [runs/partition_size.rst](runs/partition_size.rst)) | partition whole run |
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: 29 pass (lock and record included), goal met; `--release` SIGNOFF PASS, 29 pass | partition whole and release runs, commit 398fbe2 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN on the previous partition: 28 pass, ir (tool limit) open; not yet run on the new partition | top whole run with --record |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: 29 pass (lock and record included), goal met; `--release` SIGNOFF PASS, 29 pass | partition whole and release runs |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 29 pass, ir open (tool limit); `--release` SIGNOFF FAIL (29 pass; the open IR row fails the release bar) | top whole and release runs |
 
 ## Closed and open
 
 Closed: the specification and interface ([doc/spec.rst](doc/spec.rst),
 [doc/interface.rst](doc/interface.rst)), the review table
-([doc/design_review.rst](doc/design_review.rst)), the protocol models ([doc/protocol_model.rst](doc/protocol_model.rst),
-`make model`), the RTL (frozen at 51696fa), the bench, the cell list and its
-audit, constraints by level and mode, and the partition from synthesis to GDS
-with its views. The partition is signed off on the 150.93 um outline that the
-54% utilization target gives (SIGNOFF PASS, its release run too), and the
-project's checks pass on it: scan shift, the floorplan check, the audit, the
-breakdown by function and the reset check
-([runs/partition_outline_2.rst](runs/partition_outline_2.rst)). Tie cells
-are shared by neighbouring loads (840 to 113).
+([doc/design_review.rst](doc/design_review.rst)), the protocol models
+([doc/protocol_model.rst](doc/protocol_model.rst), `make model`), the RTL
+(frozen at 51696fa), the bench, the cell list and its audit, constraints by
+level and mode, both levels from synthesis to GDS with their views and the
+hand-off set ([doc/integration.rst](doc/integration.rst)). The partition is
+signed off on the 150.93 um outline that the 54% utilization target gives
+(SIGNOFF PASS, its release run too). On the top built on it every sign-off
+check passes but the IR row, and the project's checks pass on both layouts:
+flat timing, insertion and skew through the hierarchy, scan shift through
+every chain, the floorplan check, the audit, the breakdown by function, the
+reset check, the IR spread check and the hand-off set's own checks
+([runs/clean_rebuild_3.rst](runs/clean_rebuild_3.rst)). Tie cells are
+shared by neighbouring loads (840 to 113).
 
 Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
 
-- The top on the 150.93 um partition. Built by `make signoff` in a clean
-  clone of commit 398fbe2, its global route reads the four partition clock
-  pins 9.2 ps apart and hierarchy skew 82.9 ps at SS, and its detailed route
-  ends with no violation (setup -41.9 ps at SS on one clock-gating check,
-  hold -13.5 ps at FF, hierarchy skew 85.2 ps at SS before the ECO). The
-  first ECO stage's setup repair resized one cell (+14.6 ps), and its hold
-  repair added 523 hold cells; its incremental detailed route then stopped
-  with DRT-1231 on a scan-enable pin that it had not touched, as the
-  partition's had. The ECO stages now run the router again after taking up
-  the wires of the named cell, then of cells within 2 um, then every signal
-  wire; on the rebuild the second try routed the whole design clean in 37
-  minutes, and the stage read setup +14.7 ps at SS, hold +0.8 ps at FF and
-  hierarchy skew 83.2 ps at SS ([runs/top_route_8.rst](runs/top_route_8.rst)).
-  The clock-pin slew and hold stages, the finish and sign-off have not run
-  on it. Until the top is
-  finished and signed off on the new partition, its sign-off figures, flat
-  timing, clock figures through the hierarchy, top scan shift and hand-off
-  set are those of the previous partition (153.36 um, top 654.48 x 207.36
-  um), which read SIGNOFF OPEN with only the IR row below open and every
-  project check passing ([runs/clean_rebuild_2.rst](runs/clean_rebuild_2.rst)).
-- The partition's ECO routes the whole design again on its guides (about
-  40 minutes): on the new outline its incremental route stopped with
-  DRT-1231 on a scan-enable pin that the ECO had not touched, whose access
-  point pin access still found. The cause inside the router is not known.
-- The top's IR drop by sign-off: the analysis puts each partition's power on
-  one point of each M6 supply strap, on the partition's centre line, and
-  reads 2.14%; with the same power spread over the partition the grid reads
-  1.04% ([runs/top_ir_1.rst](runs/top_ir_1.rst)). `check-ir-spread`
-  stands in, and the item stays open as a tool limit (signoff 1.6d read
-  2.13% and 2.14% on the rebuilt top in its whole run, and the same on the
-  fourth route's top again by a run of the ir check alone).
-- The top's timing margins on the previous partition were thin: setup
-  +16.8 ps at SS and hold +5.3 ps at FF by sign-off; flat timing read func SS
-  setup +4.2 ps (inside the partition) and func FF hold +4.2 ps.
-- A whole `make signoff` from a clean checkout of the last commit has not
-  been run end to end. The run of commit 398fbe2 built the partition and
-  signed it off in about 2 h 25 min, and the top to detailed routing in
-  another 1 h 40 min, before its first ECO stage stopped; from its stage
-  times a whole run takes about 5 h 40 min
-  ([runs/top_route_8.rst](runs/top_route_8.rst)).
+- The top's IR drop by sign-off: 2.07% on VDD and 2.21% on VSS against the
+  top's 1.6% share, at the centres of partitions 2 and 3. The analysis puts
+  each partition's power on one point of each M6 supply strap, on the
+  partition's centre line; with the same power spread over the partition
+  the grid reads 0.96% and 0.94% ([runs/top_ir_1.rst](runs/top_ir_1.rst),
+  [runs/clean_rebuild_3.rst](runs/clean_rebuild_3.rst)). `check-ir-spread`
+  stands in, and the item stays open as a tool limit (signoff 1.6d).
+- The one uninterrupted `make signoff` of the final commit. The deciding run
+  started in a clean clone of commit 6601004 with an empty HOME; before its
+  third phase, while the top routed, the clone was moved to commit e62d9d9,
+  which changes only the flat-timing check and the hand-off's latency tables
+  (read in the third phase) and the IR row's wording. Its stages and the
+  partition's sign-off run are those of 6601004, its checks those of
+  e62d9d9 ([runs/clean_rebuild_3.rst](runs/clean_rebuild_3.rst)).
+- Thin margins on the top: hold +1.8 ps at FF by sign-off, on
+  `ctl_pc6_cpl_ready` into `u_channel3`, which the top's hold stage left as
+  it was because a hold cell there would have cut its setup to 19.6 ps,
+  under the stage's 20 ps target; setup +9.9 ps at SS. Flat timing reads
+  func SS setup +6.4 ps and func FF hold +8.0 ps.
+- Flat timing before commit be8f567 read the top's parasitics and each
+  partition's side by side, which lost the far side of every net that
+  crosses a partition pin; every flat figure recorded before that commit
+  lacks those wires ([runs/clean_rebuild_3.rst](runs/clean_rebuild_3.rst)).
+- The ECO stages of both levels route the whole design again when the
+  incremental router stops with DRT-1231 on a pin that the stage did not
+  touch (a scan-enable pin each time); the cause inside the router is not
+  known, and each such retry costs about 10 minutes at the top and 40 in
+  the partition.
 - The hold stage reads the slew stage's extraction, made without via
   resistance, for its choices, and only its closing report counts the kit's
   via resistances: an extraction in its own session ahead of the reroute
   left the detailed route with over a million violations
   ([runs/clean_rebuild_2.rst](runs/clean_rebuild_2.rst)). On both layouts
-  probed, via resistance moved the port paths' hold by under 0.5 ps.
+  probed, tops on the previous 153.36 um partition, via resistance moved the
+  port paths' hold by under 0.5 ps.
 - Mutant survivors. Partition draw: the reset value of `accept_tag` bit 2,
   which is only ever written to the tracker together with a new tag, so it
   reaches no port. The reset value of `log_seq` bit 5 shows only at the
@@ -145,8 +134,26 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
 - The partition is 46,650 standard cells routed against the plan's estimate
   of 26,000 instances; the breakdown by function is in
   [runs/partition_size.rst](runs/partition_size.rst).
-- No release has been cut: `signoff run --release` reads SIGNOFF PASS for the
-  partition and has not been run on a top built on it.
+
+## Release 1.0
+
+Release 1.0 is commit e62d9d9: the RTL, constraints, flow and checks of the
+figures above. Later commits change only documents and `runs/`. It rebuilds
+from its own checkout and the machine's tools alone:
+
+    git checkout e62d9d9
+    make signoff        # about 5 h 30 min; ends MAKE SIGNOFF PASS or names each miss
+    make handoff        # the hand-off set in build/handoff (make signoff builds it too)
+
+In 1.0 the partition `lrb_channel` is signed off (SIGNOFF PASS, its release
+run too). The top `lrb_top` passes every sign-off check but its IR row,
+which is open as a limit of the tool; its release run therefore reads
+SIGNOFF FAIL on that row alone, and the block as a whole is not signed off.
+The figures come from a run moved between commits (see Open above): one
+uninterrupted `make signoff` of e62d9d9 is still to be made. The hand-off
+set, its notes and the integration notes
+([doc/integration.rst](doc/integration.rst)) say what the chip's owner
+receives and what is not signed off.
 
 ## Using it
 
@@ -166,7 +173,7 @@ Python 3; `make model` also needs Debian's `rumur`.
                         stages, GDS and views
     make signoff        both levels from the netlists to GDS, the sign-off command
                         at each level, the project's own checks and the hand-off
-                        set; hours, outside CI. It runs in three phases
+                        set; about 5 h 30 min, outside CI. It runs in three phases
                         (scripts/make_signoff.sh): the partition's build; the
                         top's build beside the partition's sign-off run; the
                         top's sign-off run beside the checks. Logs of the side
@@ -180,8 +187,9 @@ input: the cell-list audit and SLVT share of the routed netlists
 (`check-reset-x`), scan shift through every chain
 (`check-scan-shift-lrb_channel`, `-lrb_top`), flat timing of both levels in
 both modes at SS and FF (`check-flat-timing`), insertion and skew through the
-hierarchy at each corner (`check-clock-hierarchy`), the top's bump sites
-in its sign-off configuration (`check-bump-sources`), the top's IR drop
+hierarchy at each corner (`check-clock-hierarchy`), both on one SPEF of the
+flat design joined at the partition pins (`scripts/flat_spef.py`), the top's
+bump sites in its sign-off configuration (`check-bump-sources`), the top's IR drop
 with each partition's power spread over its area (`check-ir-spread`), and
 the routed partition's instances by function (`breakdown-lrb_channel`). The
 floorplan check holds the partition's routed utilization to 54% within one
