@@ -84,8 +84,8 @@ The run of the final layouts
    22:14  clock-pin slew stage, nothing to move (1 min); hold stage 22:15 to 22:50
    22:51  finish (fill, GDS) and views, 22:54
    22:54  phase 3: the top's sign-off run (8 cores) beside the checks (make -j2)
-   23:22  phase 3 still running: flat timing passed (23:06 to 23:15), the top's
-          sign-off run past its timing checks
+   23:40  the top's sign-off run: SIGNOFF OPEN, 29 passed, open: ir
+   23:50  MAKE SIGNOFF PASS (5 h 22 min in all)
 
 The partition's stage logs (placement, clock tree, global and detailed
 route) are line for line those of the 398fbe2 build, whose sign-off figures
@@ -172,7 +172,8 @@ hierarchy:
    check-ir-spread         0.96% (VDD), 0.94% (VSS) against 1.6%
    handoff                 HANDOFF PASS: 34 files; pin orders, audits, latency tables at SS, FF, TT
 
-Each check's bad case failed as it must (flat timing now also on the port
+All of them ran in the run's third phase and read the same figures as on
+the copy. Each check's bad case failed as it must (flat timing now also on the port
 nets left apart: 10,592 loads without parasitics).
 
 

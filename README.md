@@ -23,7 +23,8 @@ spread over each partition reads 0.96%, `check-ir-spread`). Every project
 check passes on both layouts. Paths through the RAMs and the RAMs' power
 rest on the kit's typical-only abstract views and are estimates.
 
-Figures are from `make signoff` in a clean clone with an empty HOME, started
+Figures are from `make signoff` in a clean clone with an empty HOME, which
+ended MAKE SIGNOFF PASS in 5 h 22 min; it started
 at commit 6601004 and moved, before its third phase (the checks), to commit
 e62d9d9, which changes only the flat-timing check, the hand-off's latency
 tables and the wording of the IR row; the stages and the partition's
@@ -142,7 +143,7 @@ figures above. Later commits change only documents and `runs/`. It rebuilds
 from its own checkout and the machine's tools alone:
 
     git checkout e62d9d9
-    make signoff        # about 5 h 30 min; ends MAKE SIGNOFF PASS or names each miss
+    make signoff        # about 5 h 20 min; ends MAKE SIGNOFF PASS or names each miss
     make handoff        # the hand-off set in build/handoff (make signoff builds it too)
 
 In 1.0 the partition `lrb_channel` is signed off (SIGNOFF PASS, its release
@@ -173,7 +174,7 @@ Python 3; `make model` also needs Debian's `rumur`.
                         stages, GDS and views
     make signoff        both levels from the netlists to GDS, the sign-off command
                         at each level, the project's own checks and the hand-off
-                        set; about 5 h 30 min, outside CI. It runs in three phases
+                        set; about 5 h 20 min, outside CI. It runs in three phases
                         (scripts/make_signoff.sh): the partition's build; the
                         top's build beside the partition's sign-off run; the
                         top's sign-off run beside the checks. Logs of the side
