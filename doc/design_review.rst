@@ -10,12 +10,11 @@ while the top level was designed. Rows G1 to G5 are a review of the outline
 change that sized the partition from the routed area of the first full pass.
 
 The state column names the run that shows each row's standing. Both levels
-were rebuilt by one ``make signoff`` on the 150.93 um outline (run record
-"Make signoff on the 150.93 um partition, and flat timing on joined
-parasitics"). "Both whole runs" are its two sign-off runs, the partition's
-(SIGNOFF PASS) and the top's (SIGNOFF OPEN, only the IR row open). The
-project's own checks that a state names, ``make model`` aside, ran in the
-same ``make signoff``.
+were rebuilt by one uninterrupted ``make signoff`` on the 150.93 um outline
+(run record "One uninterrupted make signoff of commit c3708e3"). "Both whole
+runs" are its two sign-off runs, the partition's (SIGNOFF PASS) and the top's
+(SIGNOFF OPEN, only the IR row open). The project's own checks that a state
+names, ``make model`` aside, ran in the same ``make signoff``.
 
 .. list-table::
    :header-rows: 1

@@ -1,16 +1,16 @@
 Sign-off status
 ---------------
 
-The block is not signed off. Both levels were rebuilt by ``make signoff`` in a
-clean clone with an empty HOME, on the 150.93 um partition (run record "Make
-signoff on the 150.93 um partition, and flat timing on joined parasitics").
-The partition ``lrb_channel`` reads SIGNOFF PASS in its whole sign-off run,
-with 29 checks passing and the outline goal met, and in its release run. The
-top ``lrb_top`` reads SIGNOFF OPEN, with 29 checks passing and only its static
-IR drop open. The project's own checks pass on both layouts: flat timing and
-the clock through the hierarchy, scan shift through every chain, the cell
-audit, the floorplan check, the breakdown by function, the reset check and the
-checks of this set.
+The block is not signed off. Both levels were rebuilt by one uninterrupted
+``make signoff`` of commit c3708e3 in a clean clone with an empty HOME, on the
+150.93 um partition (run record "One uninterrupted make signoff of commit
+c3708e3"). The partition ``lrb_channel`` reads SIGNOFF PASS in its whole
+sign-off run, with 29 checks passing and the outline goal met, and in its
+release run. The top ``lrb_top`` reads SIGNOFF OPEN, with 29 checks passing
+and only its static IR drop open. The project's own checks pass on both
+layouts: flat timing and the clock through the hierarchy, scan shift through
+every chain, the cell audit, the floorplan check, the breakdown by function,
+the reset check and the checks of this set.
 
 These items are open:
 
@@ -20,12 +20,6 @@ These items are open:
   With the same power spread over each partition in 8 x 8 tiles, the grid
   reads 0.96% and 0.94% (``check-ir-spread``). The item stands in
   ``signoff/pending`` as a limit of the tool.
-* The run was moved between commits. It started in a clean clone of commit
-  6601004, and before its third phase, the checks, the clone was moved to
-  the two commits after it, which change only the flat-timing check, the
-  top's latency tables of this set (both now read one SPEF joined at the
-  partition pins) and the wording of the IR row in ``signoff/pending``. One
-  uninterrupted ``make signoff`` of the final commit is still to be made.
 * The top's timing margins are thin. Sign-off reads setup +9.9 ps at SS and
   hold +1.8 ps at FF, and flat timing through the hierarchy reads setup
   +6.4 ps at SS and hold +8.0 ps at FF in functional mode. The hold stage

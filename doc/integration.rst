@@ -10,14 +10,14 @@ chip places 64 copies between its memory controllers and PHYs. Each copy is
 controller port buffers fill a strip 49.95 um deep along the top (controller)
 edge (specification, section Floorplan).
 
-The block is not signed off (section `Open items`_). Both levels were
-rebuilt by ``make signoff`` in a clean clone on the 150.93 um partition, and
-the figures of both levels and through the hierarchy are from that run (run
-record "Make signoff on the 150.93 um partition, and flat timing on joined
-parasitics"). Figures that rest on the RAMs' abstract views are marked as
-estimates. The kit gives the RAMs a typical view only, which every corner
-loads, with their arcs derated by 10%, and the IR analysis takes each RAM at
-the power that the specification gives it (section Memories).
+The block is not signed off (section `Open items`_). Both levels were rebuilt
+by one uninterrupted ``make signoff`` in a clean clone on the 150.93 um
+partition, and the figures of both levels and through the hierarchy are from
+that run (run record "One uninterrupted make signoff of commit c3708e3").
+Figures that rest on the RAMs' abstract views are marked as estimates. The kit
+gives the RAMs a typical view only, which every corner loads, with their arcs
+derated by 10%, and the IR analysis takes each RAM at the power that the
+specification gives it (section Memories).
 
 Placement and pins
 ------------------
@@ -347,9 +347,9 @@ partition, worst at the centres of partitions 2 and 3. ``make
 check-ir-spread`` solves the top's grid with each partition's power laid over
 8 x 8 tiles by its own instance power map, and holds that to the 1.6% share
 (run record "Static IR drop of the top"). The figures are from the run record
-"Make signoff on the 150.93 um partition, and flat timing on joined
-parasitics". All three take the RAMs at the specification's powers,
-17.2 mW per partition and 3.5 mW at the top, so they are estimates.
+"One uninterrupted make signoff of commit c3708e3". All three take the RAMs at
+the specification's powers, 17.2 mW per partition and 3.5 mW at the top, so
+they are estimates.
 
 Resets and link restart
 -----------------------
@@ -629,9 +629,8 @@ and LVS is clean. The project's own checks pass on both final layouts: scan
 shift through every chain, the cell audit (0 off-list cells), the floorplan
 check, the breakdown by function, the reset check, flat timing and the clock
 through the hierarchy, ``check-ir-spread`` and the checks of the hand-off set.
-All of these are from the run record "Make signoff on the 150.93 um partition,
-and flat timing on joined parasitics". Timing crosses the typical-only RAM
-views, so it is an estimate.
+All of these are from the run record "One uninterrupted make signoff of commit
+c3708e3". Timing crosses the typical-only RAM views, so it is an estimate.
 
 * The top's IR drop by sign-off is 2.07% on VDD and 2.21% on VSS against its
   1.6% share, at the centres of partitions 2 and 3. The analysis puts each
@@ -639,12 +638,6 @@ views, so it is an estimate.
   with that power spread over the partition reads 0.96% and 0.94%
   (``check-ir-spread``). The item stays open in ``signoff/pending`` as a
   limit of the tool.
-* The figures come from one ``make signoff`` that was moved between commits.
-  It started at commit 6601004, and before its third phase, the checks, the
-  clone was moved to commit e62d9d9, which changes only the flat-timing
-  check, the hand-off's latency tables and the wording of the IR row in
-  ``signoff/pending``. One uninterrupted ``make signoff`` of the final
-  commit is still to be made.
 * Timing margins at the top are thin. Sign-off reads setup +9.9 ps at SS
   (``phy_pc1_ack_seq[4]`` into ``u_channel0``) and hold +1.8 ps at FF
   (``ctl_pc6_cpl_ready`` into pin ``ctl_pc0_cpl_ready`` of ``u_channel3``).

@@ -1004,12 +1004,11 @@ which 9,900 port buffers. The first synthesis gave 9,429 logic cells against
 the plan's 4,100, so we expected the placed top to hold about 19,500, within
 its limit of 28,000 cells.
 
-The final top (run record "Make signoff on the 150.93 um partition, and flat
-timing on joined parasitics") is built on this floorplan and holds 22,002
-placed cells, of which 1,225 are hold cells and 314 clock tree cells, with an
-SLVT share of 1.6% and 446,598 um of signal wire. Its detailed route ends with
-no violation, DRC reads 0 over 258 rules, LVS is clean, and the floorplan
-check passes.
+The final top (run record "One uninterrupted make signoff of commit c3708e3")
+is built on this floorplan and holds 22,002 placed cells, of which 1,225 are
+hold cells and 314 clock tree cells, with an SLVT share of 1.6% and 446,598 um
+of signal wire. Its detailed route ends with no violation, DRC reads 0 over
+258 rules, LVS is clean, and the floorplan check passes.
 
 Power grid and IR drop
 ----------------------

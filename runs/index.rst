@@ -530,6 +530,28 @@ not the sign-off command's.
      - 0 (sign-off, 258 rules)
      - 22,002 (1,225 hold cells, SLVT 1.6%)
      - IR 2.07%/2.21% by sign-off, 0.96%/0.94% spread; clock-pin slew 51.7 ps at TT; flat func SS setup +6.4, func FF hold +8.0 on joined parasitics; skew through the hierarchy 73.1 ps at SS
+   * - uninterrupted make signoff of commit c3708e3: partition
+     - lrb_channel
+     - c3708e3, clean clone, empty HOME, nothing changed during the run
+     - whole sign-off (SIGNOFF PASS, 29 pass, goal met); release run of this layout SIGNOFF PASS, 29 pass
+     - +13.7 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 46,650 (2,331 hold cells, SLVT 2.1%)
+     - stage reports equal the previous run's line for line, netlist and DEF byte for byte; check-reset-x and scan shift 8 of 8 pass
+   * - uninterrupted make signoff of commit c3708e3: top
+     - lrb_top
+     - c3708e3, clean clone, empty HOME, nothing changed during the run
+     - whole build from synthesis (ECO routed on the second try after DRT-1231, slew stage with nothing to move, hold stage with 7 hold cells), GDS, views, whole sign-off (SIGNOFF OPEN, 29 pass, ir open), the checks of the third phase and the hand-off set; MAKE SIGNOFF PASS in 6 h 22 min
+     - +9.9 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 0
+     - 0 (sign-off, 258 rules)
+     - 22,002 (1,225 hold cells, SLVT 1.6%)
+     - every figure equals the previous run's; netlist and DEF byte for byte the same; IR 2.07%/2.21% by sign-off, 0.96%/0.94% spread; flat func SS setup +6.4, func FF hold +8.0; skew through the hierarchy 73.1 ps at SS
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of
@@ -561,4 +583,5 @@ Records:
 * `Partition size by function <partition_size.rst>`_
 * `Top on the 150.93 um partition: a make signoff of commit 398fbe2 <top_route_8.rst>`_
 * `Make signoff on the 150.93 um partition, and flat timing on joined parasitics <clean_rebuild_3.rst>`_
+* `One uninterrupted make signoff of commit c3708e3 <clean_rebuild_4.rst>`_
 * Worst paths at placement: ``lrb_channel_place_paths.txt``, ``lrb_top_place_paths.txt``; routed worst paths of the final layouts: ``lrb_channel_route_paths.txt``, ``lrb_top_route_paths.txt``

@@ -23,17 +23,17 @@ spread over each partition reads 0.96%, `check-ir-spread`). Every project
 check passes on both layouts. Paths through the RAMs and the RAMs' power
 rest on the kit's typical-only abstract views and are estimates.
 
-Figures are from `make signoff` in a clean clone with an empty HOME, which
-ended MAKE SIGNOFF PASS in 5 h 22 min; it started
-at commit 6601004 and moved, before its third phase (the checks), to commit
-e62d9d9, which changes only the flat-timing check, the hand-off's latency
-tables and the wording of the IR row; the stages and the partition's
-sign-off run are those of 6601004 ([runs/clean_rebuild_3.rst](runs/clean_rebuild_3.rst),
-[runs/index.rst](runs/index.rst)). The release runs were made on a copy of
-the same layouts in another clone, whose netlists and DEF files of both
-levels are byte for byte those of the run.
+Figures are from one uninterrupted `make signoff` of commit c3708e3 in a
+clean clone with an empty HOME, which ended MAKE SIGNOFF PASS in 6 h 22 min
+with nothing in the clone changed while it ran ([runs/clean_rebuild_4.rst](runs/clean_rebuild_4.rst),
+[runs/index.rst](runs/index.rst)). Its stage reports and figures repeat the
+previous run's, and its final netlists and DEF files of both levels are byte
+for byte those of that run's layouts. The partition's release run was made
+on this run's files; the top's was made on a byte-identical copy of its
+layouts ([runs/clean_rebuild_3.rst](runs/clean_rebuild_3.rst)) and not
+repeated.
 
-| target | limit | measured | run |
+| target | limit | measured | run (in the make signoff of c3708e3, runs/clean_rebuild_4.rst) |
 |---|---|---|---|
 | write throughput per block | 2.17 Tb/s | 2.1718 Tb/s | bench run test=workload, every whole run |
 | read throughput per block | 2.17 Tb/s | 2.1718 Tb/s | bench run test=workload |
@@ -77,7 +77,7 @@ check passes but the IR row, and the project's checks pass on both layouts:
 flat timing, insertion and skew through the hierarchy, scan shift through
 every chain, the floorplan check, the audit, the breakdown by function, the
 reset check, the IR spread check and the hand-off set's own checks
-([runs/clean_rebuild_3.rst](runs/clean_rebuild_3.rst)). Tie cells are
+([runs/clean_rebuild_4.rst](runs/clean_rebuild_4.rst)). Tie cells are
 shared by neighbouring loads (840 to 113).
 
 Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
@@ -87,15 +87,8 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
   each partition's power on one point of each M6 supply strap, on the
   partition's centre line; with the same power spread over the partition
   the grid reads 0.96% and 0.94% ([runs/top_ir_1.rst](runs/top_ir_1.rst),
-  [runs/clean_rebuild_3.rst](runs/clean_rebuild_3.rst)). `check-ir-spread`
+  [runs/clean_rebuild_4.rst](runs/clean_rebuild_4.rst)). `check-ir-spread`
   stands in, and the item stays open as a tool limit (signoff 1.6d).
-- The one uninterrupted `make signoff` of the final commit. The deciding run
-  started in a clean clone of commit 6601004 with an empty HOME; before its
-  third phase, while the top routed, the clone was moved to commit e62d9d9,
-  which changes only the flat-timing check and the hand-off's latency tables
-  (read in the third phase) and the IR row's wording. Its stages and the
-  partition's sign-off run are those of 6601004, its checks those of
-  e62d9d9 ([runs/clean_rebuild_3.rst](runs/clean_rebuild_3.rst)).
 - Thin margins on the top: hold +1.8 ps at FF by sign-off, on
   `ctl_pc6_cpl_ready` into `u_channel3`, which the top's hold stage left as
   it was because a hold cell there would have cut its setup to 19.6 ps,
@@ -138,21 +131,20 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
 
 ## Release 1.0
 
-Release 1.0 is commit e62d9d9: the RTL, constraints, flow and checks of the
-figures above. Later commits change only documents and `runs/`. It rebuilds
-from its own checkout and the machine's tools alone:
+Release 1.0 is commit c3708e3, whose uninterrupted `make signoff` made the
+figures above; its RTL, constraints, flow and checks are those of commit
+e62d9d9. Later commits change only documents and `runs/`. It rebuilds from
+its own checkout and the machine's tools alone:
 
-    git checkout e62d9d9
-    make signoff        # about 5 h 20 min; ends MAKE SIGNOFF PASS or names each miss
+    git checkout c3708e3
+    make signoff        # 5 h 20 min to 6 h 20 min; ends MAKE SIGNOFF PASS or names each miss
     make handoff        # the hand-off set in build/handoff (make signoff builds it too)
 
 In 1.0 the partition `lrb_channel` is signed off (SIGNOFF PASS, its release
 run too). The top `lrb_top` passes every sign-off check but its IR row,
 which is open as a limit of the tool; its release run therefore reads
 SIGNOFF FAIL on that row alone, and the block as a whole is not signed off.
-The figures come from a run moved between commits (see Open above): one
-uninterrupted `make signoff` of e62d9d9 is still to be made. The hand-off
-set, its notes and the integration notes
+The hand-off set, its notes and the integration notes
 ([doc/integration.rst](doc/integration.rst)) say what the chip's owner
 receives and what is not signed off.
 
@@ -174,7 +166,7 @@ Python 3; `make model` also needs Debian's `rumur`.
                         stages, GDS and views
     make signoff        both levels from the netlists to GDS, the sign-off command
                         at each level, the project's own checks and the hand-off
-                        set; about 5 h 20 min, outside CI. It runs in three phases
+                        set; 5 h 20 min to 6 h 20 min, outside CI. It runs in three phases
                         (scripts/make_signoff.sh): the partition's build; the
                         top's build beside the partition's sign-off run; the
                         top's sign-off run beside the checks. Logs of the side
