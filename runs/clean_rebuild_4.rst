@@ -152,3 +152,9 @@ All ran in the run's third phase, the bad case of each failing as it must:
    handoff                 HANDOFF PASS: 34 files
 
 Every figure equals the earlier run's.
+
+After the run, the clone was moved to the commit of this record, which
+changes only documents and ``runs/``, and ``make handoff`` wrote the set's
+notes again from the new sign-off status (06:33 to 06:49, with the flat SPEF
+and the latency tables made again from the set's own files): HANDOFF PASS,
+34 files.
