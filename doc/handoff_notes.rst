@@ -7,7 +7,8 @@ The block is not signed off. Both levels were rebuilt by one uninterrupted
 c3708e3"). The partition ``lrb_channel`` reads SIGNOFF PASS in its whole
 sign-off run, with 29 checks passing and the outline goal met, and in its
 release run. The top ``lrb_top`` reads SIGNOFF OPEN, with 29 checks passing
-and only its static IR drop open. The project's own checks pass on both
+and only its static IR drop open, and SIGNOFF FAIL in its release run on that
+row alone, since the release bars accept no open item. The project's own checks pass on both
 layouts: flat timing and the clock through the hierarchy, scan shift through
 every chain, the cell audit, the floorplan check, the breakdown by function,
 the reset check and the checks of this set.

@@ -623,8 +623,9 @@ Open items
 
 The partition reads SIGNOFF PASS in its whole sign-off run, with 29 checks
 passing and the outline goal met, and in its release run. The top reads
-SIGNOFF OPEN, with 29 checks passing and only its static IR drop open. Its
-detailed route has no violation, DRC reports no violation of its 258 rules,
+SIGNOFF OPEN, with 29 checks passing and only its static IR drop open, and
+SIGNOFF FAIL in its release run on that row alone (the release bars accept no
+open item). Its detailed route has no violation, DRC reports no violation of its 258 rules,
 and LVS is clean. The project's own checks pass on both final layouts: scan
 shift through every chain, the cell audit (0 off-list cells), the floorplan
 check, the breakdown by function, the reset check, flat timing and the clock

@@ -51,9 +51,8 @@ violation counts) of the partition's clock tree, global and detailed route,
 ECO and finish, and of the top's global and detailed route, ECO, clock-pin
 slew and hold stages, are line for line those of the earlier run, and the
 partition's final netlist and DEF files are byte for byte the same. So are the
-top's final netlist and DEF files. The top's release run was not made again on
-this run's files: its verdict below is that of the earlier record, made on a
-copy whose netlists and DEF files of both levels are byte for byte these. The
+top's final netlist and DEF files. The top's release run was made on this
+run's files after the run had ended (below). The
 layout pictures in ``runs/`` were made from those databases and were not drawn
 again.
 
@@ -123,10 +122,43 @@ Setup +9.9 ps at SS (``phy_pc1_ack_seq[4]`` into ``u_channel0``) and hold
 and figures as the earlier run. The IR row is open as the tool row of
 ``signoff/pending`` and was tried again in this run by signoff 1.6d.
 
-The release bars were not run again for the top: on the byte-identical copy
-of the earlier record, ``signoff run signoff/lrb_top.toml --release -j 4``
-read SIGNOFF FAIL lrb_top (not signed off), 29 passed, failed: ir, since the
-release bars accept no open item.
+The top's release run, on this run's files in its own output folder after
+the run had ended (``signoff run signoff/lrb_top.toml --release -j 8 --out
+build/signoff/lrb_top.release``, empty HOME, 07:11 to 07:59 of the next
+morning, nothing else running):
+
+.. code-block:: text
+
+   SIGNOFF FAIL lrb_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+   figures: setup_slack_ns=0.0099 hold_slack_ns=0.001766 power_mw=439.27
+   FAIL  ir           0 of 2 items passed, 2081 s
+   fail drop/VDD: 2.073 % (at most 1.6), 14.5 mV at u_channel2 (403.785, 82.884) [open: tool: ...]
+   fail drop/VSS: 2.214 % (at most 1.6), 15.5 mV at u_channel3 (565.785, 82.5) [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 1546 s
+
+The release bars accept no open item, so the IR row that the whole run reads
+as open fails there; every other check passes, with the whole run's figures.
+This run was one more try of the IR row by signoff 1.6d; it read the same drop. The
+earlier record's release run, on a byte-identical copy of these layouts, read
+the same verdict.
+
+Timing views, one corner a session
+----------------------------------
+
+The partition's timing views, which the top is built and signed off against,
+are written one corner a session (``flow/lrb_channel/views.tcl``): with
+several corners loaded, the fast view would carry the slow corner's
+clock-to-output and hide hold misses at the top. Read from this run's views,
+the first entry of the rise-delay table of two output arcs:
+
+.. code-block:: text
+
+   view      scan_out[3]   phy_pc1_tx_seq[6]
+   slow      337.0 ps      583.5 ps
+   typical   253.6 ps      408.5 ps
+   fast      208.0 ps      312.6 ps
+
+so each view carries its own corner's delays.
 
 Worst paths: ``lrb_top_route_paths.txt`` and ``lrb_channel_route_paths.txt``
 (excerpts of this run's reports; drawn from this run's reports, they are the same paths line for

@@ -544,7 +544,7 @@ not the sign-off command's.
    * - uninterrupted make signoff of commit c3708e3: top
      - lrb_top
      - c3708e3, clean clone, empty HOME, nothing changed during the run
-     - whole build from synthesis (ECO routed on the second try after DRT-1231, slew stage with nothing to move, hold stage with 7 hold cells), GDS, views, whole sign-off (SIGNOFF OPEN, 29 pass, ir open), the checks of the third phase and the hand-off set; MAKE SIGNOFF PASS in 6 h 22 min
+     - whole build from synthesis (ECO routed on the second try after DRT-1231, slew stage with nothing to move, hold stage with 7 hold cells), GDS, views, whole sign-off (SIGNOFF OPEN, 29 pass, ir open), the checks of the third phase and the hand-off set; MAKE SIGNOFF PASS in 6 h 22 min; release run of this layout after the run SIGNOFF FAIL, 29 pass, failed: ir (the open tool row)
      - +9.9 (sign-off)
      - 0
      - +1.8 (sign-off)

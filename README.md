@@ -28,10 +28,9 @@ clean clone with an empty HOME, which ended MAKE SIGNOFF PASS in 6 h 22 min
 with nothing in the clone changed while it ran ([runs/clean_rebuild_4.rst](runs/clean_rebuild_4.rst),
 [runs/index.rst](runs/index.rst)). Its stage reports and figures repeat the
 previous run's, and its final netlists and DEF files of both levels are byte
-for byte those of that run's layouts. The partition's release run was made
-on this run's files; the top's was made on a byte-identical copy of its
-layouts ([runs/clean_rebuild_3.rst](runs/clean_rebuild_3.rst)) and not
-repeated.
+for byte those of that run's layouts. The release runs of both levels were
+made on this run's files: the partition's beside the run, the top's after
+it.
 
 | target | limit | measured | run (in the make signoff of c3708e3, runs/clean_rebuild_4.rst) |
 |---|---|---|---|
