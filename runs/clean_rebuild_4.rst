@@ -189,4 +189,8 @@ After the run, the clone was moved to the commit of this record, which
 changes only documents and ``runs/``, and ``make handoff`` wrote the set's
 notes again from the new sign-off status (06:33 to 06:49, with the flat SPEF
 and the latency tables made again from the set's own files): HANDOFF PASS,
-34 files.
+34 files. After the top's release run, the clone was moved again, to the commit
+that adds that run's verdict to the hand-off notes (again documents and
+``runs/`` only), and ``make handoff`` made the set once more (08:07 to 08:21):
+HANDOFF PASS, 34 files. CI (``.ci/run`` in a fresh clone of that commit,
+empty HOME) passed beside it.
