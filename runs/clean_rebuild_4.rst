@@ -194,3 +194,41 @@ that adds that run's verdict to the hand-off notes (again documents and
 ``runs/`` only), and ``make handoff`` made the set once more (08:07 to 08:21):
 HANDOFF PASS, 34 files. CI (``.ci/run`` in a fresh clone of that commit,
 empty HOME) passed beside it.
+
+
+make signoff of the last commit in the same tree
+-------------------------------------------------
+
+Every commit after c3708e3 changes only documents and ``runs/``; the RTL,
+constraints, flow, scripts, Makefile and ``signoff/`` are byte for byte those
+of c3708e3. To show that the last commit (f2899a2) gives the same result, the
+clone was moved to it and ``make signoff`` was run again in the same tree with
+an empty HOME (08:44 to 10:09, 1 h 25 min). The stages decide by the content
+of their inputs, so no stage was made again: both levels' build steps ended
+within four seconds, and the sign-off runs, the project's checks and the
+hand-off set were made again from the run's databases.
+
+.. code-block:: text
+
+   === final-lrb_channel (08:44:10)
+   === views-lrb_channel (08:44:11)
+   === final-lrb_top (08:44:12)
+   === views-lrb_top (08:44:14)
+   SIGNOFF PASS lrb_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN lrb_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+   FLAT func slow setup_wns 6.4 setup_tns 0.0 hold_wns 25.8 hold_tns 0.0
+   CLOCK func slow clk sinks 29221 insertion 381.1 to 454.2 skew 73.1
+   CLOCK func fast clk sinks 29221 insertion 242.5 to 318.9 skew 76.4
+   CLOCK func typical clk sinks 29221 insertion 301.9 to 362.0 skew 60.1
+   SCAN SHIFT PASS lrb_channel: 8 of 8 chains, build 6 s, shift 90 s, total 96 s
+   SCAN SHIFT PASS lrb_top: 35 of 35 chains, build 24 s, shift 529 s, total 553 s
+   IR SPREAD PASS: 0.96% against 1.60%
+   HANDOFF PASS: 34 files in .../build/handoff, listed in MANIFEST
+   MAKE SIGNOFF PASS
+
+Sign-off's figures are those of the first pass: partition setup +13.7 ps at
+SS, hold +7.0 ps at FF, 22,780 um2; top setup +9.9 ps, hold +1.8 ps, IR
+2.073% on VDD and 2.214% on VSS (the open tool row). Every bad case failed as
+it must. This run did not rebuild the stages from a clean checkout; that was
+the uninterrupted run of c3708e3 above, whose inputs to every stage are the
+same.

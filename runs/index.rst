@@ -552,6 +552,17 @@ not the sign-off command's.
      - 0 (sign-off, 258 rules)
      - 22,002 (1,225 hold cells, SLVT 1.6%)
      - every figure equals the previous run's; netlist and DEF byte for byte the same; IR 2.07%/2.21% by sign-off, 0.96%/0.94% spread; flat func SS setup +6.4, func FF hold +8.0; skew through the hierarchy 73.1 ps at SS
+   * - make signoff of the last commit in the run's tree
+     - both
+     - f2899a2 (documents and runs/ changed since c3708e3), same clone, empty HOME
+     - no stage made again (inputs unchanged by content); both sign-off runs (lrb_channel SIGNOFF PASS, 29 pass; lrb_top SIGNOFF OPEN, 29 pass, ir open), every project check and the hand-off set made again; MAKE SIGNOFF PASS in 1 h 25 min
+     - +13.7 / +9.9 (sign-off)
+     - 0
+     - +7.0 / +1.8 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 46,650 / 22,002
+     - every figure equals the uninterrupted run's; IR 2.073%/2.214% by sign-off, 0.96%/0.94% spread; HANDOFF PASS, 34 files
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of

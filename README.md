@@ -30,7 +30,11 @@ with nothing in the clone changed while it ran ([runs/clean_rebuild_4.rst](runs/
 previous run's, and its final netlists and DEF files of both levels are byte
 for byte those of that run's layouts. The release runs of both levels were
 made on this run's files: the partition's beside the run, the top's after
-it.
+it. Commit f2899a2, which changes only documents and `runs/` since
+c3708e3, was run again with `make signoff` in the same tree: no stage was
+made again, since no stage's inputs had changed, and both sign-off runs,
+every project check and the hand-off set gave the same figures and MAKE
+SIGNOFF PASS (1 h 25 min).
 
 | target | limit | measured | run (in the make signoff of c3708e3, runs/clean_rebuild_4.rst) |
 |---|---|---|---|
