@@ -60,6 +60,7 @@ module lrb_ring_node
   logic [1:0]       confirm_count;
   logic             busy;
   logic             abandon;
+  logic             refuse;
   logic             capture;
   logic             commit;
 
@@ -197,9 +198,12 @@ module lrb_ring_node
   end
 
   // HANDSHAKE
-  // The result is taken on the acknowledge and kept only if the core is still seen out of reset
-  // after the capture edge plus two edges. A core reset that lands on the capture can clear the
-  // error flag and the acknowledge as they are taken, and the synchronizer shows it by then.
+  // No request is raised while the core is seen in reset at byte 11, whatever byte 1 decided.
+  // The write is then dropped, and a read leaves an error result. The result is taken on the
+  // acknowledge and kept only if the core is still seen out of reset after the capture edge
+  // plus two edges. A core reset that lands on the capture can clear the error flag and the
+  // acknowledge as they are taken, and the synchronizer shows it by then.
+  assign refuse = launch && (state == HANDSHAKE_IDLE) && !core_ready;
   assign abandon = ((state == HANDSHAKE_REQUEST) || (state == HANDSHAKE_CONFIRM)) && !core_ready;
   assign capture = (state == HANDSHAKE_REQUEST) && core_ready && acknowledge_seen;
   assign commit = (state == HANDSHAKE_CONFIRM) && core_ready && (confirm_count == 2'd2);
@@ -212,7 +216,7 @@ module lrb_ring_node
     end else begin
       case (state)
         HANDSHAKE_IDLE: begin
-          if (launch) begin
+          if (launch && core_ready) begin
             request <= 1'b1;
             state <= HANDSHAKE_REQUEST;
           end
@@ -245,7 +249,7 @@ module lrb_ring_node
   // HOLDING REGISTER
   lrb_clock_gate u_hold_gate (
     .clk         (ring_clk),
-    .enable      ((!request_write && (capture || abandon)) || !ring_rst_n),
+    .enable      ((!request_write && (capture || abandon || refuse)) || !ring_rst_n),
     .test_enable (scan_en),
     .gated_clk   (hold_clock)
   );
@@ -253,7 +257,7 @@ module lrb_ring_node
   always_ff @(posedge hold_clock) begin
     if (!ring_rst_n) begin
       hold_data <= '0;
-    end else if (abandon) begin
+    end else if (abandon || refuse) begin
       hold_data <= '0;
     end else begin
       hold_data <= core_rdata;
@@ -271,7 +275,7 @@ module lrb_ring_node
       if (!request_write && capture) begin
         hold_error <= core_error;
       end
-      if (!request_write && abandon) begin
+      if (!request_write && (abandon || refuse)) begin
         hold_valid <= 1'b1;
         hold_error <= 1'b1;
       end

@@ -165,10 +165,12 @@ module lrb_wr_path
   // period starts it as it is sent. A window move or an accepted NAK clears it one edge
   // later, through a register, to keep the window compare off the timer's 16 flops. An expiry
   // is dropped in the cycle of a window move or an accepted NAK and in the cycle after, so an
-  // ACK that arrives in time is never followed by a replay.
+  // ACK that arrives in time is never followed by a replay. The edge after a replay is
+  // registered, which loads the pointer, clears it too, so it counts from the replay's first
+  // read and even a timeout of 1 lets the oldest entry be sent again.
   assign timer_at_limit = (count != '0) && (timer == cfg_wr_timeout);
   assign timer_expired = timer_at_limit && !nak_accepted && !window_moved && !ack_restart;
-  assign timer_restart = (count == '0) || ack_restart || sent_oldest || timer_at_limit;
+  assign timer_restart = (count == '0) || ack_restart || sent_oldest || timer_at_limit || replay_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
