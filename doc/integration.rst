@@ -401,7 +401,8 @@ are.
 
 ``phy_pcN_restart`` resets to 1, is high while its partition is in reset, and
 falls at the first edge out of reset (interface specification, section PHY,
-per pseudo-channel), so it is high for as many cycles as ``rst_n`` is low.
+per pseudo-channel), so it is high for one cycle more than ``rst_n`` is low
+(130 cycles for 129).
 While it is high the PHY's far end must set its expected write sequence number
 to 0, drop every outstanding read, drop any write, read command or retry
 command that reaches it, and send nothing. Both sequence numbers of the
@@ -440,10 +441,12 @@ For integration the points that most often matter are these:
   and margins). Longer links run below full rate and lose nothing.
 
 The CONTROL register sets the write and read timeouts (512 and 1024 ``clk``
-cycles after reset). The write timeout should exceed the link round trip plus
-``IN_FLIGHT``, and the read timeout the read round trip plus the retry lane's
-delay, and both may change only while the block is idle (interface
-specification, section Registers).
+cycles after reset), and both may change only while the block is idle
+(interface specification, section Registers). The write timeout should exceed
+the link round trip plus ``IN_FLIGHT``. A shorter one causes needless replays
+but no error. The read timeout must exceed the read round trip plus the retry
+lane's delay, because with a shorter one every attempt of a read can time out,
+and a read of a healthy link then completes poisoned.
 
 Register ring
 -------------

@@ -619,8 +619,9 @@ for a collect, bytes 4 to 11. It passes every other byte as it came.
 A collect can show bits 7 and 6 both set (status byte 0xC3). That is an error
 result, left by a read of an unknown address or by a read that a core reset
 abandoned. The collect's flags and data are those of the holding register when
-byte 1 passes, and a collect does not empty it. An accepted read request
-empties it until its result lands. A write leaves it alone.
+byte 1 passes, and a collect does not empty it. A read request empties it
+when its access starts at byte 11, until its result lands, so a request cut
+after byte 1 leaves the old result. A write leaves it alone.
 
 Bit 7 on a write or read request means that the node took the frame, not that
 the core made the access (see the core reset rows below).
@@ -702,10 +703,11 @@ to 0x0003, 0x0010 to 0x0017 and 0x0100 to 0x01FF.
      - log entry i (0 to 255), oldest first, 0 for i at or above the count
 
 Both timeouts must be at least 1. The write timeout should exceed the link
-round trip plus ``IN_FLIGHT`` (one replay), and the read timeout the read round
-trip plus the retry lane's delay. Shorter values cause needless replays and
-retries but no error. They may
-change only while the block is idle, with no write unacknowledged and no read
+round trip plus ``IN_FLIGHT`` (one replay). A shorter one causes needless
+replays but no error. The read timeout must exceed the read round trip plus the
+retry lane's delay, because with a shorter one every attempt of a read can time
+out, and a read of a healthy link then completes poisoned. Both may change only
+while the block is idle, with no write unacknowledged and no read
 outstanding. A change during traffic reaches the partitions within a few cycles
 and may shorten or lengthen one running timeout, with no other effect. The
 timers compare for equality and are 16 bits wide, so a timeout lowered below a
@@ -756,13 +758,15 @@ Write path
        frees more.
    * - An ACK arrives during a replay
      - It retires d entries. The replay skips retired entries that it has not
-       sent, with two idle cycles per jump, and it ends early if nothing is
+       sent, with up to three idle cycles per ACK, one for a read dropped at
+       the retire edge and two for the jump, and it ends early if nothing is
        left. An entry retired by an ACK loaded at edge k is not loaded into
        the transmit register after edge k+1.
    * - A NAK arrives during a replay
      - It retires d entries (d may be 0) and the replay restarts from the new
-       oldest entry. Logged (2). A replay read launched at the NAK's edge is
-       dropped.
+       oldest entry. Logged (2). A replay read launched at the edge x that
+       registers the restart is dropped, and the restarted replay loads its
+       first codeword into the transmit register at x + 3.
    * - A NAK repeats the sequence number of the NAK that started the running
        replay
      - The replay restarts from the oldest entry, as for any NAK. Logged (2).
@@ -771,7 +775,8 @@ Write path
    * - An ACK or NAK with d = 0
      - An ACK does nothing. A NAK replays the whole window (nothing if U = 0).
        Only the NAK is logged (2).
-   * - The write timer expires at the edge at which a NAK is taken
+   * - The write timer expires at the edge at which an in-window NAK is taken,
+       or one edge later
      - The NAK alone is acted on and logged. The timer restarts.
    * - The write timer expires while an in-window ACK with d >= 1 is in the ACK
        register, or was one cycle earlier
@@ -787,7 +792,11 @@ Write path
        it.
    * - The write timer expires during a replay
      - The replay restarts from the oldest entry. Logged (3). This happens only
-       if ``cfg_wr_timeout`` is shorter than a replay.
+       if ``cfg_wr_timeout`` is shorter than a replay. With the restart
+       registered at x, the timer is cleared at x and x + 1 and counts from the
+       first read at x + 2, and the first codeword is loaded at x + 3. With a
+       timeout of 1 the next expiry is registered at that load, so the oldest
+       entry is sent every three edges until its ACK arrives.
    * - A write is offered while a replay runs
      - ``ctl_pcP_wr_ready`` is low. The write waits.
    * - The window is full
@@ -944,7 +953,9 @@ Register ring
        and end up to four ``ring_clk`` cycles late. An access whose byte 1
        passes between about 11 cycles before and 3 cycles after the core reset
        starts can get bit 7 and still end as in the next row, and one in the
-       cycles after the end is still refused.
+       cycles after the end is still refused. A frame that got bit 7 raises no
+       request if the node sees the core in reset at byte 11. Its write is
+       dropped, and a read leaves an error result.
    * - Core reset during a ring handshake
      - A write is applied before the reset or not at all, and CONTROL returns to
        its reset value either way. A read completes with the right value

@@ -112,8 +112,9 @@ if the window has room, so new writes follow the last replayed codeword after a
 gap of one cycle.
 
 An ACK that arrives during a replay retires entries as usual, and the replay
-skips retired entries that it has not sent yet, at the cost of two idle
-cycles per jump. The transmit register takes a replayed entry only if its flag
+skips retired entries that it has not sent yet. An ACK costs up to three idle
+cycles, one for a read dropped at the retire edge and two for the jump to the
+new oldest entry. The transmit register takes a replayed entry only if its flag
 is still set, so an entry retired at edge k+1 (by an ACK loaded at edge k) is
 never loaded into the transmit register after k+1. A read launched from the
 old flags at k+1 is dropped at k+2.
@@ -129,19 +130,23 @@ read launched at the edge at which the NAK restarts the replay is dropped, so
 the restarted replay begins with the oldest entry.
 
 A NAK loaded into the ACK register at edge k registers the replay at x = k+1.
-With no write in flight the first read is at x+2 and the replayed codewords are
-loaded into the transmit register at x+3 to x+U+2.
+With or without a write in flight, the first read is at x+2 and the replayed
+codewords are loaded into the transmit register at x+3 to x+U+2. The same edges
+hold for a replay that an expiry registers at x, and for a running replay that
+a NAK or an expiry restarts at x, whose first codeword is also loaded at x+3.
 
 The write timer is 16 bits and counts clock edges. It is cleared at an edge
 at which nothing is unacknowledged, a replay loads the oldest entry into the
-transmit register, or the timer is at its limit. It is also cleared two edges
-after an ACK register load that moves the window or is an in-window NAK, since
-the clear goes through a register. So the timer holds at 0 while U = 0 and the
-first write of a busy period starts it as it is sent.
+transmit register, or the timer is at its limit, and at x+1 for a replay
+registered at x, the edge that loads the replay's pointer. It is also cleared
+two edges after an ACK register load that moves the window or is an in-window
+NAK, since the clear goes through a register. So the timer holds at 0 while
+U = 0, the first write of a busy period starts it as it is sent, and a replay
+restarts it at its first read.
 
 It expires in the cycle in which it equals ``cfg_wr_timeout`` with U > 0. An
-in-window NAK in the ACK register in that cycle wins, and only the NAK is
-logged. An in-window ACK with d >= 1 in the ACK register in that cycle or the
+in-window NAK in the ACK register in that cycle or the one before wins, and
+only the NAK is logged. An in-window ACK with d >= 1 in the ACK register in that cycle or the
 one before cancels the expiry, since the window has moved, and nothing is
 logged. Otherwise the whole window is replayed from O, a running replay
 restarts from O, and a write timeout is logged with O.
@@ -149,7 +154,9 @@ restarts from O, and a write timeout is logged with O.
 For one write loaded into the transmit register at edge t0, no ACK and a
 timeout C, the event is registered at t0 + C + 1 and the codeword is sent again
 at t0 + C + 4. The timer clears at that load and expires again C + 1 edges
-later. If the write's ACK is loaded into the ACK register at edge a:
+later. With C = 1 the timer, counting from the replay's first read, is at its
+limit at the load itself, so the next event is registered at that load and the
+entry is sent again every three edges until its ACK arrives. If the write's ACK is loaded into the ACK register at edge a:
 
 =====================  ====================================================
 a                      outcome
@@ -219,7 +226,7 @@ Each slot is in one of seven states.
      - left by
    * - free
      - not allocated
-     - acceptance (to wait)
+     - the edge after acceptance (to wait)
    * - wait
      - a request was issued and its data is awaited
      - return taken (decode), head timeout (failed)
@@ -286,7 +293,10 @@ top, and a timeout there would start a second attempt.
 
 A pseudo-channel has one retry request in progress at a time. It picks the head
 if the head has failed, because the head blocks the release, and otherwise the
-lowest-numbered failed slot. A slot that fails at edge f has its request on
+lowest-numbered failed slot. The next request is picked two edges after the
+previous request's transfer on ``rty_pcP_req``, from the slots failed one edge
+before that transfer, without waiting for its answer, so a head that fails
+later goes with the request after. A slot that fails at edge f has its request on
 ``rty_pcP_req`` after edge f + 5 at the earliest, and becomes requested one
 edge after the transfer. The tracker's one read port serves the release first,
 and a retry request reads it only in a cycle in which the head is neither
@@ -565,7 +575,8 @@ and passes bits [5:0] unchanged.
    * - 2
      - read request
      - Same flags as a write. The result later lands in a ring-domain holding
-       register, which is emptied when the request is accepted.
+       register, which is emptied when the access starts at byte 11, so a
+       request cut after byte 1 leaves the old result.
    * - 3
      - read-data collect
      - Bit 7 set if a result is held, with bytes 4 to 11 replaced by it.
@@ -696,7 +707,9 @@ one of two ways:
 
 When the ring side sees the core in reset it drops its request, and the minimum
 reset length lets that reach the core before the core leaves reset, so the core
-never acts on a request raised before its reset.
+never acts on a request raised before its reset. Nor does the ring side raise a
+request at byte 11 while it sees the core in reset, whatever byte 1 decided. A
+write taken at byte 1 is then dropped, and a read leaves an error result.
 
 Ring reset alone
 ----------------
@@ -734,17 +747,21 @@ Minimum lengths
 * 3 edges bring the reset through the synchronizer and the partition's
   boundary flop into the partition, which raises ``phy_pcP_restart``. The
   partition leaves reset, and ignores the PHY until then, 3 edges after
-  ``rst_n`` rises, so ``phy_pcP_restart`` is high for as many cycles as
-  ``rst_n`` is low.
+  ``rst_n`` rises. ``phy_pcP_restart`` rises at the third edge at which
+  ``rst_n`` is sampled low and falls 3 edges after the first at which it is
+  sampled high, so it is high for one cycle more than ``rst_n`` is low (130
+  cycles for 129).
 * In that time the far end must see the restart, clear its state, and have
   every ACK and return that it sent before the restart arrive. So the down
   delay of the link, the far end's reaction and the up delay may add up to 120
   cycles, and 8 cycles are margin. A link that holds full rate has a round trip
   of at most 61 cycles, so this leaves about twice that for the far end's
   reaction. For a longer link ``rst_n`` must be held for that sum plus 8.
-* The same time (about 119 ns) covers the ring side's view of the core reset,
-  about 40 ns for the core-ready level to cross and the request to drop, so the
-  request is low before the core leaves reset.
+* The same time (about 119 ns) covers the ring side's view of the core reset.
+  A request raised before the core-ready level falls is dropped about 40 ns
+  after the reset starts, and none is raised after the fall, also for a frame
+  whose byte 1 was taken before it, so the request is low before the core
+  leaves reset.
 
 ``ring_rst_n`` must be held low for at least 8 ``ring_clk`` cycles.
 
@@ -1319,8 +1336,8 @@ write path and a testbench case:
 
 * A write taken at the edge at which a replay starts, and another one cycle
   later, meet the first replayed entry at the transmit register. Ready is
-  therefore also loaded low when the ACK register holds a NAK or the write
-  timer is at its limit.
+  therefore also loaded low at the edge at which a replay starts, from an
+  in-window NAK or from an expiry that is not cancelled.
 * The one write that can still be taken at the replay's start edge is written
   to the single-port replay RAMs at the replay's first read. The replay read
   waits while the input register holds a write.
