@@ -72,7 +72,8 @@
       "+test=reset_both +seed=13",
       "+test=registers",
       "+test=model",
-      "+test=random +seed=14"
+      "+test=random +seed=14",
+      "+test=write_timeout_one,reset_sweep_ring +seed=15"
     ]
   },
   "spec": "doc/spec.rst",

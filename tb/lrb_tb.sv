@@ -391,6 +391,7 @@ module lrb_tb;
 
   // RUN SETTINGS
   string test;
+  int name_start;
   int seed;
   real period_ns;
   int period_ps;
@@ -1226,6 +1227,125 @@ module lrb_tb;
     rd_timeout = int'(value[31:16]);
   endtask
 
+  // CORE RESET ACROSS BYTE 1 OF A CONTROL ACCESS
+  // rst_n falls at the given clk falling edge after a ring_clk falling edge and stays low for
+  // the minimum length. The frame starts at the next ring_clk falling edge, so the block
+  // samples its byte 1 about 45 ns after the start. A write is applied before the reset or
+  // dropped, a read gives the value before the reset or an error result, and CONTROL then
+  // holds its reset value.
+  localparam logic [63:0] SWEEP_VALUE = 64'h0000_0000_1234_5678;
+
+  int sweep_taken;
+  int sweep_refused;
+  int sweep_right;
+  int sweep_error;
+  real sweep_first_lead_ns;
+  real sweep_last_lead_ns;
+
+  task automatic core_reset_at_byte_one(input bit read, input int fall_edge);
+    logic [63:0] value;
+    logic [1:0] status;
+    bit ok;
+    bit found;
+    realtime fall_time;
+    realtime byte_one_time;
+    real lead_ns;
+    string where;
+    if (read) begin
+      ring_write(REG_CONTROL, SWEEP_VALUE);
+      control_value = SWEEP_VALUE;
+      repeat (16) @(posedge ring_clk);
+    end
+    @(negedge ring_clk);
+    fork
+      begin
+        if (read) begin
+          u_ring_master.read_request(RING_HOP, REG_CONTROL, status, ok);
+        end else begin
+          u_ring_master.write_register(RING_HOP, REG_CONTROL, SWEEP_VALUE, status, ok);
+        end
+      end
+      begin
+        for (int count = 0; count < 2; ) begin
+          @(posedge ring_clk);
+          count += int'(ring_in_valid === 1'b1);
+        end
+        byte_one_time = $realtime;
+      end
+      begin
+        wait (rst_n === 1'b0);
+        fall_time = $realtime;
+      end
+      begin
+        repeat (fall_edge - 1) @(negedge clk);
+        core_reset(RESET_CYCLES);
+        note_core_reset();
+      end
+    join
+    lead_ns = (byte_one_time - fall_time) / 1ns;
+    if (sweep_taken + sweep_refused == 0) begin
+      sweep_first_lead_ns = lead_ns;
+    end
+    sweep_last_lead_ns = lead_ns;
+    where = $sformatf("core reset %s byte 1 of a CONTROL %s", lead_text(lead_ns), access_text(read));
+    check(ok, $sformatf("%s: the frame did not come back", where));
+    if (ok && status == 2'b10) begin
+      sweep_taken++;
+    end else begin
+      sweep_refused++;
+    end
+
+    // A taken read leaves a result, the value before the reset or an error result.
+    if (read && ok && status == 2'b10) begin
+      found = 0;
+      for (int poll = 0; poll < 12 && !found; poll++) begin
+        u_ring_master.collect(RING_HOP, status, value, ok);
+        found = ok && status[1];
+      end
+      if (!found) begin
+        fail($sformatf("%s: no result after 12 collects", where));
+      end else if (status == 2'b10 && value == SWEEP_VALUE) begin
+        sweep_right++;
+      end else if (status == 2'b11 && value == '0) begin
+        sweep_error++;
+      end else begin
+        fail($sformatf("%s: collect %b %h, before the reset %h", where, status, value, SWEEP_VALUE));
+      end
+    end
+
+    control_value = {32'd0, 16'(RD_TIMEOUT_RESET), 16'(WR_TIMEOUT_RESET)};
+    repeat (4) @(posedge ring_clk);
+    check_control(where, control_value);
+  endtask
+
+  function automatic string lead_text(real lead_ns);
+    return lead_ns >= 0.0 ? $sformatf("%0.3f ns before", lead_ns) : $sformatf("%0.3f ns after", -lead_ns);
+  endfunction
+
+  function automatic string access_text(bit read);
+    if (read) begin
+      return "read";
+    end
+    return "write";
+  endfunction
+
+  task automatic reset_sweep(input bit read, input int first_edge, input int last_edge);
+    sweep_taken = 0;
+    sweep_refused = 0;
+    sweep_right = 0;
+    sweep_error = 0;
+    for (int fall_edge = first_edge; fall_edge <= last_edge; fall_edge++) begin
+      core_reset_at_byte_one(read, fall_edge);
+    end
+    $display("reset sweep: CONTROL %s, %0d starts of rst_n from %s to %s the edge that samples byte 1: %0d taken, %0d refused",
+             access_text(read), last_edge - first_edge + 1, lead_text(sweep_first_lead_ns),
+             lead_text(sweep_last_lead_ns), sweep_taken, sweep_refused);
+    if (read) begin
+      $display("reset sweep: %0d reads gave the value before the reset, %0d an error result",
+               sweep_right, sweep_error);
+    end
+  endtask
+
   // EVENT FLOOD
   // Out-of-window ACKs raise an event in every cycle on each flooded pseudo-channel, so the
   // log RAM takes a write in every cycle until the log is full.
@@ -1451,6 +1571,15 @@ module lrb_tb;
     for (int offset = 0; offset < 48; offset += 8) begin
       core_reset_in_transfer(1, offset + $urandom_range(7, 0));
     end
+  endtask
+
+  // CORE RESET SWEPT ACROSS BYTE 1 OF RING ACCESSES
+  // The sweep runs in clk steps over more than four ring_clk cycles, from 40 ns before the
+  // edge that samples byte 1 to 5 ns after it, for a write and for a read.
+  task automatic test_reset_sweep_ring();
+    reset_sweep(0, 6, 53);
+    reset_sweep(1, 6, 53);
+    check_registers("reset sweep", 4);
   endtask
 
   // REGISTERS, RING ADDRESSING AND THE LOG
@@ -1699,6 +1828,108 @@ module lrb_tb;
     check_registers("model, repeated NAK", 256, 0);
   endtask
 
+  // WRITE TIMEOUT OF ONE CYCLE
+  // A write timeout far below the round trip costs needless replays and no error. Each
+  // pseudo-channel loses one codeword on the link, which must go out again until its ACK
+  // retires it. Single writes, a burst and reads must then complete. The round trips differ
+  // by one cycle between pseudo-channels, so the ACK meets the three-edge resend cycle at
+  // each of its phases.
+  task automatic test_write_timeout_one();
+    set_traffic(0, 0, 100, 64);
+    set_timeouts(1, 1024);
+    for (int n = 0; n < PCS; n++) begin
+      link_delay[n] = 10 + n;
+    end
+
+    // One pseudo-channel at a time, since each logs a write timeout every three edges and
+    // the log takes one event a cycle.
+    for (int n = 0; n < PCS; n++) begin
+      lost_write_sent_again(n);
+      for (int i = 0; i < 3; i++) begin
+        single_write_timeout_one(n);
+      end
+    end
+    wait_idle("write timeout 1", 4000);
+    check_registers("write timeout 1", 8, 0);
+
+    // Under a burst the replay restarts every three edges from the oldest entry, and the log
+    // takes more events than it holds, so only the traffic is checked here.
+    set_traffic(100, 0, 100, 64);
+    launch(48, 0);
+    wait_idle("write timeout 1, burst", 20000);
+    $display("write timeout 1: bursts of 48 writes done at cycle %0d", cycle);
+    set_traffic(0, 100, 100, 64);
+    launch(0, 16);
+    wait_idle("write timeout 1, reads", 4000);
+    $display("write timeout 1: 16 reads of each pseudo-channel done at cycle %0d", cycle);
+    clear_log();
+    set_timeouts(512, 1024);
+    check_registers("write timeout 1, after the burst", 8);
+  endtask
+
+  // With a write timeout C the lost codeword goes out again C + 4 edges after its first send,
+  // and then every three edges until its ACK arrives.
+  task automatic lost_write_sent_again(input int n);
+    int seq;
+    int target;
+    int resends;
+    longint sent_edge;
+    longint last_edge;
+    longint retire_edge;
+    seq = writes_accepted[n] % 256;
+    target = writes_accepted[n] + 1;
+    resends = 0;
+    sent_edge = -1;
+    last_edge = -1;
+    retire_edge = -1;
+    force_tx(n, 0, TX_LOST);
+    write_percent[n] = 100;
+    writes_left[n] = 1;
+    for (int i = 0; i < 600 && retire_edge < 0; i++) begin
+      @(posedge clk);
+      if (tx_valid[n] === 1'b1 && int'(tx_seq[n]) == seq) begin
+        if (sent_edge < 0) begin
+          sent_edge = cycle - 1;
+        end else begin
+          resends++;
+          if (resends == 1) begin
+            check(cycle - 1 == sent_edge + wr_timeout + 4,
+                  $sformatf("pc%0d lost write %0d sent at edge %0d, sent again at edge %0d, expected %0d",
+                            n, seq, sent_edge, cycle - 1, sent_edge + wr_timeout + 4));
+          end else begin
+            check(cycle - 1 == last_edge + 3,
+                  $sformatf("pc%0d lost write %0d sent again at edges %0d and %0d, expected three edges apart",
+                            n, seq, last_edge, cycle - 1));
+          end
+        end
+        last_edge = cycle - 1;
+      end
+      if (writes_retired[n] >= target) begin
+        retire_edge = cycle - 1;
+      end
+    end
+    $display("write timeout 1: pc%0d write %0d sent at edge %0d and lost, sent again %0d times up to edge %0d, retired at edge %0d",
+             n, seq, sent_edge, resends, last_edge, retire_edge);
+    check(sent_edge >= 0, $sformatf("pc%0d write %0d never sent", n, seq));
+    check(resends > 0, $sformatf("pc%0d write %0d lost on the link and never sent again", n, seq));
+    check(retire_edge >= 0, $sformatf("pc%0d write %0d lost on the link not retired within 600 edges",
+                                      n, seq));
+    void'(expect_event(n, int'(EVENT_WRITE_TIMEOUT), seq, 0, sent_edge, cycle + 40, 1));
+    wait_pc_idle(n, 1000);
+  endtask
+
+  // The expiry that races the ACK may be logged without a resend, so one event per write is
+  // optional on top of those that the far end sees as resends.
+  task automatic single_write_timeout_one(input int n);
+    int seq;
+    longint start;
+    seq = writes_accepted[n] % 256;
+    start = cycle;
+    writes_left[n] = 1;
+    wait_pc_idle(n, 1000);
+    void'(expect_event(n, int'(EVENT_WRITE_TIMEOUT), seq, 0, start, cycle + 40, 1));
+  endtask
+
   // RANDOM MIX
   task automatic test_random();
     for (int n = 0; n < PCS; n++) begin
@@ -1808,7 +2039,19 @@ module lrb_tb;
     wait (rst_n === 1'b1 && ring_rst_n === 1'b1);
     wait_cycles(8);
 
-    case (test)
+    // Tests named together, separated by commas, run one after another.
+    name_start = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        run_test(test.substr(name_start, i - 1));
+        name_start = i + 1;
+      end
+    end
+    finish_run();
+  end
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "ack_nak": test_ack_nak();
@@ -1820,9 +2063,10 @@ module lrb_tb;
       "registers": test_registers();
       "model": test_model();
       "random": test_random();
-      default: fail($sformatf("unknown test %s", test));
+      "write_timeout_one": test_write_timeout_one();
+      "reset_sweep_ring": test_reset_sweep_ring();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule
