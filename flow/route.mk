@@ -6,7 +6,8 @@ endif
 ROUTE_THREADS ?= 8
 CHANNEL_SHIFT_SDC ?= $(CURDIR)/constraints/lrb_channel_shift.sdc
 
-.PHONY: cts-lrb_channel groute-lrb_channel route-lrb_channel eco-lrb_channel final-lrb_channel views-lrb_channel
+.PHONY: cts-lrb_channel groute-lrb_channel route-lrb_channel eco-lrb_channel eco-repair-lrb_channel \
+  final-lrb_channel views-lrb_channel
 
 # One OpenROAD session as in placement, with more threads. A failed stage
 # leaves no result behind, so the next make runs it again.
@@ -57,14 +58,28 @@ $(CHANNEL_DIR)/route/eco.digest: $(CHANNEL_DIR)/route/route.odb $(CHANNEL_SDC) $
 $(CHANNEL_DIR)/route/eco.odb: $(CHANNEL_DIR)/route/eco.digest
 	$(call route_stage,flow/lrb_channel/eco.tcl,$(@D)/eco.log,SOURCE=$(CHANNEL_DIR)/route/route.odb SPEF=$(CHANNEL_DIR)/route/route.spef SDC=$(CHANNEL_SDC) DONT_USE=$(CELL_LIST))
 
+# REPAIR ON THE REROUTED DATABASE
+# The ECO routes every net again, so slew, setup and hold are repaired once
+# more on its extraction, and the touched nets and any the ECO's route left
+# in a violation are routed again.
+eco-repair-lrb_channel: $(CHANNEL_DIR)/route/eco_repair.odb
+
+$(CHANNEL_DIR)/route/eco.spef: $(CHANNEL_DIR)/route/eco.odb ;
+$(CHANNEL_DIR)/route/eco_repair.digest: $(CHANNEL_DIR)/route/eco.odb $(CHANNEL_DIR)/route/eco.spef \
+  $(CHANNEL_SDC) $(CELL_LIST) flow/lrb_channel/eco_repair.tcl flow/lrb_top/eco_route.tcl \
+  $(CHANNEL_STAGE_TCL) FORCE
+	$(digest)
+$(CHANNEL_DIR)/route/eco_repair.odb: $(CHANNEL_DIR)/route/eco_repair.digest
+	$(call route_stage,flow/lrb_channel/eco_repair.tcl,$(@D)/eco_repair.log,SOURCE=$(CHANNEL_DIR)/route/eco.odb SPEF=$(CHANNEL_DIR)/route/eco.spef DRC=$(CHANNEL_DIR)/route/eco_drc.rpt SDC=$(CHANNEL_SDC) DONT_USE=$(CELL_LIST))
+
 # FILL, FINAL DATABASE, GDS, NETLIST AND PARASITICS
 final-lrb_channel: $(CHANNEL_FINAL)/final.odb
 
-$(CHANNEL_FINAL)/final.digest: $(CHANNEL_DIR)/route/eco.odb $(CHANNEL_SDC) \
+$(CHANNEL_FINAL)/final.digest: $(CHANNEL_DIR)/route/eco_repair.odb $(CHANNEL_SDC) \
   flow/lrb_channel/finish.tcl flow/common/via_pads.tcl $(CHANNEL_STAGE_TCL) FORCE
 	$(digest)
 $(CHANNEL_FINAL)/final.odb: $(CHANNEL_FINAL)/final.digest
-	$(call route_stage,flow/lrb_channel/finish.tcl,$(@D)/final.log,SOURCE=$(CHANNEL_DIR)/route/eco.odb SDC=$(CHANNEL_SDC))
+	$(call route_stage,flow/lrb_channel/finish.tcl,$(@D)/final.log,SOURCE=$(CHANNEL_DIR)/route/eco_repair.odb SDC=$(CHANNEL_SDC))
 $(CHANNEL_FINAL)/final.gds $(CHANNEL_FINAL)/final.v $(CHANNEL_FINAL)/final.spef: $(CHANNEL_FINAL)/final.odb ;
 
 # VIEWS FOR THE TOP

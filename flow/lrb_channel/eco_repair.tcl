@@ -1,0 +1,162 @@
+source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/lrb_channel/report.tcl
+source $::env(FLOW_DIR)/lrb_top/eco_route.tcl
+read_db $::env(SOURCE)
+
+set macro_libs [lmap master {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64} {
+  string cat $kit_lib_dir/$master.lib
+}]
+read_kit_liberty {slow fast} $macro_libs
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+apply_dont_use $::env(DONT_USE)
+set_kit_parasitics M6
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
+set block [ord::get_db_block]
+set reports [file dirname $::env(RESULT)]
+report_stage rerouted
+
+# CELLS AND PINS AS REROUTED
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# SLEW, SETUP AND HOLD ON THE REROUTED WIRES
+# The ECO routes every net again, so its repairs were chosen on wires that
+# no longer exist. On the mended RTL a long-wire buffer of hold-cell size
+# (HB1xp67) then drove 14.4 fF at 336 ps, and the worst path went from
+# -3.3 to -40.0 ps at SS (runs/clean_rebuild_5.rst). The repairs run once
+# more on the rerouted extraction, as in the ECO stage.
+repair_design -slew_margin 10
+global_route -start_incremental
+
+# New nets of the slew repair are made again under incremental routing, so
+# that the router gives them guides (as in the ECO stage).
+set remade 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $pins_before $name]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set copy [odb::dbNet_create $block ${name}_repair]
+  $copy setSigType [$net getSigType]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $copy
+  }
+  odb::dbNet_destroy $net
+  incr remade
+}
+puts "REPAIR nets of the slew repair made again: $remade"
+
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 5
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS ROUTED AGAIN
+# Those on new, resized or moved cells, those whose pins changed, and those
+# that the ECO's route left in a violation.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+# The router writes its report only when a violation is left.
+if {[file exists $::env(DRC)]} {
+  set drc [open $::env(DRC)]
+  foreach {all name} [regexp -all -inline {net:(\S+)} [read $drc]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "the ECO's violation names net $name, which is not in the design"
+    }
+    puts "REPAIR net in a violation of the ECO's route: $name"
+    dict set touched $name $net
+  }
+  close $drc
+}
+puts "REPAIR nets rerouted: [dict size $touched]"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_repair.rpt
+global_connect
+
+# DETAILED ROUTE
+eco_detailed_route $reports/eco_repair_drc.rpt "REPAIR"
+check_antennas -report_file $reports/antenna_eco_repair.rpt
+set open_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets] > 0} {
+  error "the stage left [llength $open_nets] nets unrouted: [lrange $open_nets 0 9]"
+}
+design_is_routed -verbose
+write_db $::env(RESULT)
+
+# TIMING ON EXTRACTED WIRES
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $reports/eco_repair.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $reports/eco_repair.spef
+}
+report_stage eco_repair
