@@ -70,10 +70,55 @@ puts "REPAIR nets of the slew repair made again: $remade"
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 5
 
+# CELLS IN A VIOLATION OF THE ECO'S ROUTE
+# Two abutted cells whose output pins meet at their shared edge on M1
+# (MAJIxp5 and NAND5xp2 in u_pc1.u_rd_path, both flipped) kept a spacing
+# violation through 64 passes of the router, in the route and again in the
+# ECO's reroute. Of the cells that touch a violation's box and hold a pin of
+# its nets, the rightmost moves two sites right, and the legalizer places it
+# with the other cells held.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set margin [ord::microns_to_dbu 0.1]
+set moved {}
+if {[file exists $::env(DRC)]} {
+  set drc [open $::env(DRC)]
+  set violations [lrange [split [string map {"violation type:" "\x01"} [read $drc]] "\x01"] 1 end]
+  close $drc
+  foreach violation $violations {
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $violation -> x0 y0 x1 y1]} {
+      error "an ECO route violation without a box: $violation"
+    }
+    set x [ord::microns_to_dbu [expr {($x0 + $x1) / 2.0}]]
+    set y [ord::microns_to_dbu [expr {($y0 + $y1) / 2.0}]]
+    set rightmost ""
+    foreach {all name} [regexp -all -inline {net:(\S+)} $violation] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set box [$inst getBBox]
+        if {[$box xMin] - $margin <= $x && [$box xMax] + $margin >= $x
+            && [$box yMin] - $margin <= $y && [$box yMax] + $margin >= $y
+            && ($rightmost eq "" || [$box xMin] > [[$rightmost getBBox] xMin])} {
+          set rightmost $inst
+        }
+      }
+    }
+    if {$rightmost ne "" && ![dict exists $moved [$rightmost getName]]} {
+      lassign [$rightmost getLocation] cell_x cell_y
+      $rightmost setLocation [expr {$cell_x + 2 * $site_width}] $cell_y
+      dict set moved [$rightmost getName] $rightmost
+      puts "REPAIR moved [$rightmost getName] ([[$rightmost getMaster] getName]) two sites right, off a violation of the ECO's route"
+    }
+  }
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] || [dict exists $moved $name]} {
     continue
   }
   if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
