@@ -563,6 +563,28 @@ not the sign-off command's.
      - 0 (sign-off)
      - 46,650 / 22,002
      - every figure equals the uninterrupted run's; IR 2.073%/2.214% by sign-off, 0.96%/0.94% spread; HANDOFF PASS, 34 files
+   * - make signoff of the mended RTL: partition route and ECO (stopped)
+     - lrb_channel
+     - 5f3a469, then 8c0a060 (bench and documents), clean clone, empty HOME, empty build folder
+     - detailed route (64 passes, one M1 spacing violation left) and ECO with its whole reroute (the same violation); stopped in the finish
+     - -40.0 (flow)
+     - -52.3
+     - +3.0 (flow)
+     - 0
+     - 1 (router)
+     - 46,992 (2,335 hold cells, SLVT 2.1%)
+     - a hold-cell-sized long-wire buffer drove 14.4 fF at 336 ps after the reroute; route stage -3.3 / +2.0
+   * - make signoff of the mended RTL: repair stage after the ECO
+     - lrb_channel
+     - b150b72 (repair stage), same clone
+     - repair stage after the ECO with the cell move (c9695cc): routed, 0 violations; the first run of the stage (b150b72, nets only) was stopped at pass 21 with the same violation
+     - -32.6 (flow)
+     - -32.6
+     - +5.4 (flow)
+     - 0
+     - 0 (router)
+     - 46,998 (2,340 hold cells, SLVT 2.1%)
+     - three HB1xp67 hold cells in series as slew and long-wire buffers on the worst path; finish, views and sign-off not run
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of
@@ -595,4 +617,5 @@ Records:
 * `Top on the 150.93 um partition: a make signoff of commit 398fbe2 <top_route_8.rst>`_
 * `Make signoff on the 150.93 um partition, and flat timing on joined parasitics <clean_rebuild_3.rst>`_
 * `One uninterrupted make signoff of commit c3708e3 <clean_rebuild_4.rst>`_
+* `Make signoff of the mended RTL <clean_rebuild_5.rst>`_
 * Worst paths at placement: ``lrb_channel_place_paths.txt``, ``lrb_top_place_paths.txt``; routed worst paths of the final layouts: ``lrb_channel_route_paths.txt``, ``lrb_top_route_paths.txt``

@@ -1,0 +1,160 @@
+Make signoff of the mended RTL
+==============================
+
+Two RTL faults were mended at commit 5f3a469. In the write path a registered
+replay now clears the write timer at the next edge too, since with a write
+timeout of 1 the timer expired again before the replay's first read and the
+lost write was never sent again. In the ring node no request is raised at
+byte 11 while the core is seen in reset, since a write taken at byte 1 as a
+128-cycle core reset started was applied after the reset. The bench runs
+``write_timeout_one`` and ``reset_sweep_ring`` (one entry at both levels)
+show both: on the RTL of release 1.0 they fail, on the mended RTL the whole
+bench passes, 12 runs.
+
+Both levels must be built again. The machine was new and its build folder
+empty, so ``make signoff`` ran from synthesis in a fresh clone of 5f3a469 with
+an empty HOME and the pinned thread counts.
+
+Timeline
+--------
+
+.. code-block:: text
+
+   20:56  make signoff starts (clone of 5f3a469, empty build folder)
+   20:59  partition synthesis done; placement 21:07, clock tree 21:10
+   21:18  global route; detailed route 21:18 to 23:02 (64 passes)
+   22:42  clone moved to 8c0a060 (bench, bench lists and documents only)
+   23:02  ECO stage with its whole reroute, 23:02 to 00:51
+   00:53  make stopped in the partition's finish: setup -40.0 ps at SS
+   00:56  new repair stage on the ECO's database (commit b150b72), stopped
+          at 01:47 in its 21st route pass with the same violation
+   01:47  repair stage with the cell move (commit c9695cc); routed with no
+          violation at 02:32, setup -32.6 ps at SS; finish, views and
+          sign-off not run in this session
+
+The commits between 5f3a469 and 8c0a060 change ``tb/``, the bench lists in
+``designs/`` and ``doc/``, none of them an input of a stage, so the move
+changed nothing that the build reads; the sign-off runs read the new bench.
+
+Partition: detailed route and ECO
+---------------------------------
+
+Global route and its repairs went as in the earlier runs, and so did the
+clock tree:
+
+.. code-block:: text
+
+   STAGE global corner slow setup_wns -21.0 setup_tns -57.2 hold_wns 22.1
+   STAGE repair corner slow setup_wns 32.0 setup_tns 0.0 hold_wns 28.4
+   STAGE repair corner fast setup_wns 208.6 setup_tns 0.0 hold_wns 10.0
+   STAGE repair cells 46982 slvt 2.1% hold_cells 2328 clock_cells 956
+
+Detailed routing took 104 minutes against 42 in the run of release 1.0. It
+was down to one violation by its fifth pass and kept that one through all 64:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: net:u_pc1.u_rd_path/_08289_ net:u_pc1.u_rd_path/_08295_
+     bbox = (91.4590, 68.9130) - (91.4760, 68.9140) on Layer M1
+   STAGE route corner slow setup_wns -3.3 setup_tns -3.3 hold_wns 26.8
+   STAGE route corner fast setup_wns 211.7 setup_tns 0.0 hold_wns 2.0
+
+The ECO stage repaired four slew nets, one setup endpoint and six hold
+endpoints on the route's extraction, then routed every net again on its
+guides (as it must since the DRT-1231 stops, `Partition on the 54% outline
+<partition_outline_2.rst>`_). The reroute again ended on the same M1
+violation after 64 passes, and it moved the clock wires (SS skew 66.8 to 41.3
+ps, worst sink slew 93.8 to 33.1 ps) and the data wires that the repairs had
+been chosen on:
+
+.. code-block:: text
+
+   STAGE eco corner slow setup_wns -40.0 setup_tns -52.3 hold_wns 28.0
+   STAGE eco corner fast setup_wns 212.1 setup_tns 0.0 hold_wns 3.0
+
+The worst path, read on the ECO's database and extraction:
+
+.. code-block:: text
+
+   u_pc1.u_wr_path/input_data[86]$_SDFF_PN0_/QN (SDFHx2)      128.7  384.8
+   u_pc1.u_wr_path/_8531_/Y (XOR2x2)            slew 111.3     112.3  497.1
+   u_pc1.u_wr_path/wire10029/Y (HB1xp67)   14.4 fF, slew 335.9  199.3  696.4
+   ...
+   u_pc1.u_wr_path/phy_tx_code[137]$_SDFF_PN0_/D                     1152.4
+   slack (VIOLATED)                                                    -40.0
+
+``wire10029`` is a long-wire buffer that the global-route repair had sized
+as a hold cell; on the rerouted wire it drives 14.4 fF at 336 ps. The ECO's
+repairs run before its reroute, so nothing looked at the new wires. The flow
+had closed this way in the runs before only because the reroute happened to
+leave the worst path short of the repaired one.
+
+Fix: a repair stage after the ECO
+---------------------------------
+
+``flow/lrb_channel/eco_repair.tcl`` (make target ``eco-repair-lrb_channel``,
+read by the finish) takes the ECO's database and extraction, repairs slew,
+setup and hold once more as the ECO stage does, and routes again only the
+touched nets and the nets named in the ECO route's violations, with the
+DRT-1231 retries of the top's ECO stages. On this database it found two slew
+nets (three buffers), three setup endpoints (two cells swapped to a faster
+threshold voltage, the estimate then +8.7 ps) and three hold endpoints, and
+routed 19 nets again, the two M1 nets among them. The incremental route
+stayed incremental (no DRT-1231) and went from 317 violations after its first
+pass to one by its fourth, the same M1 spacing, which it still held at its
+21st pass, when the stage was stopped (01:47).
+
+The violation lies on the shared edge of two abutted cells, both flipped
+(MX), whose output pins meet there on M1:
+
+.. code-block:: text
+
+   u_pc1.u_rd_path/_21245_  MAJIxp5   91.098 to 91.476 um, y 68.85  Y -> _08289_
+   u_pc1.u_rd_path/_21251_  NAND5xp2  91.476 to 91.854 um, y 68.85  Y -> _08295_
+
+No route can clear it, so the stage now moves the rightmost cell at each such
+violation two sites right before legalization (commit c9695cc). The second
+run of the stage (from 01:47) moved ``_21251_``, legalized 9 cells (largest
+move 1.5 um) and routed 24 nets again. Its incremental route went from 372 violations after
+the first pass to none by the fourth (02:32), without a DRT-1231 stop:
+
+.. code-block:: text
+
+   REPAIR route: routed on try 1
+   STAGE eco_repair corner slow setup_wns -32.6 setup_tns -32.6 hold_wns 27.9
+   STAGE eco_repair corner fast setup_wns 212.0 setup_tns 0.0 hold_wns 5.4
+   STAGE eco_repair clock slow flop sinks 6782 insertion 243.3 to 284.6 skew 41.2
+   STAGE eco_repair cells 46998 slvt 2.1% hold_cells 2340 clock_cells 956
+
+So the M1 violation is gone, but setup is not met: one endpoint at -32.6 ps,
+the same path. The slew repair split the long wire with two more buffers of
+the smallest buffer size, which is again the hold cell HB1xp67, and the
+setup repair, which sees the new nets on wire-load models only (EST-0027),
+judged the path met at +8.7 ps:
+
+.. code-block:: text
+
+   u_pc1.u_wr_path/_8531_/Y (XOR2x2)                   112.3  497.1
+   u_pc1.u_wr_path/wire10029/Y (HB1xp67_SL)   3.6 fF    60.5  557.6
+   u_pc1.u_wr_path/wire10038/Y (HB1xp67_R)    4.7 fF    87.3  645.0
+   u_pc1.u_wr_path/wire10037/Y (HB1xp67_L)    6.1 fF    82.0  726.9
+   u_pc1.u_wr_path/_8532_/Y (XNOR2x2)                   84.9  811.8
+   ...
+   slack (VIOLATED)                                                -32.6
+
+Three delay cells in series cost 230 ps where one BUFx2 would cost about a
+third of that. The next step is to keep the HB cells out of every repair but
+the hold repair (they are kept out of synthesis already), so that slew and
+long-wire buffering use real buffers, and to time the repaired path on
+extracted wires before the route.
+
+Not reached in this session
+---------------------------
+
+The partition's finish, views and sign-off on the mended RTL, the whole top
+and its sign-off, the project checks, the hand-off set and the release runs.
+On this machine the partition's detailed route and the ECO's whole reroute
+took about 1 h 45 min each, so a ``make signoff`` from an empty build folder
+takes longer than one working session and has to be carried over through the
+build folder.

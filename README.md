@@ -9,34 +9,48 @@ returns completions in request order. It is built in SystemVerilog for ASAP7
 at 1.06 GHz (943 ps) as four hardened `lrb_channel` partitions under
 `lrb_top`.
 
-![routed top: four partitions along the PHY edge, the top's logic and RAMs in the strip above](runs/lrb_top_route.png)
+![routed top of release 1.0: four partitions along the PHY edge, the top's logic and RAMs in the strip above](runs/lrb_top_route.png)
 
-The partition `lrb_channel` is signed off: on its 150.93 um outline (22,780
-um2, 53.7% routed utilization against the 54% target) its whole `signoff
-run` reads SIGNOFF PASS with the outline goal met, and so does its release
-run. The top `lrb_top` is **not signed off**: its whole run reads SIGNOFF
-OPEN with 29 checks passing and one open, the static IR drop, which stands
-in `signoff/pending` as a limit of the tool (the analysis puts each
+The RTL was mended at commit 5f3a469. A write timeout of 1 no longer stops a
+pseudo-channel's writes (a replay now clears the write timer at the edge
+after it is registered, so the lost write is sent again), and a ring write
+taken as a core reset of the minimum length starts is no longer applied after
+the reset (the ring node raises no request at byte 11 while it sees the core
+in reset). Bench runs `write_timeout_one` and `reset_sweep_ring` fail on the
+RTL of release 1.0 and pass on the mended RTL.
+
+**Neither level is signed off on the mended RTL yet.** The partition is being
+built again from synthesis on it ([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)):
+its ECO's whole reroute left setup at -40.0 ps at SS and one M1 spacing
+violation, so a repair stage after the ECO now repairs slew, setup and hold
+again on the rerouted wires and moves a cell off a violation that no route
+can clear. That stage routed clean, but one path still misses setup by 32.6
+ps at SS, through three hold cells (HB1xp67) that the slew and long-wire
+repairs chose as buffers; keeping those cells out of every repair but the
+hold repair is the next step. The top has not been rebuilt on the mended RTL:
+its layout, its sign-off and the top and hierarchy figures in the table below
+are those of release 1.0.
+
+The table gives release 1.0 (commit c3708e3), whose RTL has both faults.
+There the partition `lrb_channel` was signed off: on its 150.93 um outline
+(22,780 um2, 53.7% routed utilization against the 54% target) its whole
+`signoff run` read SIGNOFF PASS with the outline goal met, and so did its
+release run. The top `lrb_top` was **not signed off**: its whole run read
+SIGNOFF OPEN with 29 checks passing and one open, the static IR drop, which
+stands in `signoff/pending` as a limit of the tool (the analysis puts each
 partition's power on one point of each supply strap and reads 2.07% on VDD
 and 2.21% on VSS against the top's 1.6% share; the same grid with that power
 spread over each partition reads 0.96%, `check-ir-spread`). Every project
-check passes on both layouts. Paths through the RAMs and the RAMs' power
+check passed on both layouts. Paths through the RAMs and the RAMs' power
 rest on the kit's typical-only abstract views and are estimates.
 
-Figures are from one uninterrupted `make signoff` of commit c3708e3 in a
-clean clone with an empty HOME, which ended MAKE SIGNOFF PASS in 6 h 22 min
-with nothing in the clone changed while it ran ([runs/clean_rebuild_4.rst](runs/clean_rebuild_4.rst),
-[runs/index.rst](runs/index.rst)). Its stage reports and figures repeat the
-previous run's, and its final netlists and DEF files of both levels are byte
-for byte those of that run's layouts. The release runs of both levels were
-made on this run's files: the partition's beside the run, the top's after
-it. Commit f2899a2, which changes only documents and `runs/` since
-c3708e3, was run again with `make signoff` in the same tree: no stage was
-made again, since no stage's inputs had changed, and both sign-off runs,
-every project check and the hand-off set gave the same figures and MAKE
-SIGNOFF PASS (1 h 25 min).
+Those figures are from one uninterrupted `make signoff` of commit c3708e3 in
+a clean clone with an empty HOME, which ended MAKE SIGNOFF PASS in 6 h 22 min
+([runs/clean_rebuild_4.rst](runs/clean_rebuild_4.rst),
+[runs/index.rst](runs/index.rst)). The release runs of both levels were made
+on that run's files.
 
-| target | limit | measured | run (in the make signoff of c3708e3, runs/clean_rebuild_4.rst) |
+| target | limit | measured in release 1.0 | run (in the make signoff of c3708e3, runs/clean_rebuild_4.rst) |
 |---|---|---|---|
 | write throughput per block | 2.17 Tb/s | 2.1718 Tb/s | bench run test=workload, every whole run |
 | read throughput per block | 2.17 Tb/s | 2.1718 Tb/s | bench run test=workload |
@@ -71,12 +85,13 @@ Closed: the specification and interface ([doc/spec.rst](doc/spec.rst),
 [doc/interface.rst](doc/interface.rst)), the review table
 ([doc/design_review.rst](doc/design_review.rst)), the protocol models
 ([doc/protocol_model.rst](doc/protocol_model.rst), `make model`), the RTL
-(frozen at 51696fa), the bench, the cell list and its audit, constraints by
-level and mode, both levels from synthesis to GDS with their views and the
-hand-off set ([doc/integration.rst](doc/integration.rst)). The partition is
+(mended at 5f3a469), the bench (12 runs at each level, which pass on the
+mended RTL), the cell list and its audit, constraints by level and mode. In
+release 1.0 both levels went from synthesis to GDS with their views and the
+hand-off set ([doc/integration.rst](doc/integration.rst)), the partition was
 signed off on the 150.93 um outline that the 54% utilization target gives
-(SIGNOFF PASS, its release run too). On the top built on it every sign-off
-check passes but the IR row, and the project's checks pass on both layouts:
+(SIGNOFF PASS, its release run too), on the top built on it every sign-off
+check passed but the IR row, and the project's checks passed on both layouts:
 flat timing, insertion and skew through the hierarchy, scan shift through
 every chain, the floorplan check, the audit, the breakdown by function, the
 reset check, the IR spread check and the hand-off set's own checks
@@ -85,6 +100,13 @@ shared by neighbouring loads (840 to 113).
 
 Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
 
+- Both levels on the mended RTL: the partition's repair stage, finish,
+  views and sign-off, then the top's whole build and sign-off, the project
+  checks, the hand-off set and the release runs
+  ([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)). On this machine a
+  `make signoff` from an empty build folder takes longer than one working
+  session (the partition's detailed route and the ECO's whole reroute took
+  about 1 h 45 min each), so it is carried over through the build folder.
 - The top's IR drop by sign-off: 2.07% on VDD and 2.21% on VSS against the
   top's 1.6% share, at the centres of partitions 2 and 3. The analysis puts
   each partition's power on one point of each M6 supply strap, on the
@@ -143,6 +165,15 @@ its own checkout and the machine's tools alone:
     make signoff        # 5 h 20 min to 6 h 20 min; ends MAKE SIGNOFF PASS or names each miss
     make handoff        # the hand-off set in build/handoff (make signoff builds it too)
 
+Release 1.0 has two faults that the RTL of 5f3a469 mends: with a write
+timeout of 1 a write lost on the link is never sent again and its
+pseudo-channel takes no further write until `rst_n`, and a CONTROL write over
+the ring whose byte 1 reaches the node a few ns after a core reset of the
+minimum 128 cycles starts (a window of about 4.5 ns, 6 to 10 ns after the
+start in the bench's sweep) is applied after the reset. A write timeout of 2
+or more avoids the first. The second was not seen in the same case with a
+140-cycle reset.
+
 In 1.0 the partition `lrb_channel` is signed off (SIGNOFF PASS, its release
 run too). The top `lrb_top` passes every sign-off check but its IR row,
 which is open as a limit of the tool; its release run therefore reads
@@ -161,15 +192,17 @@ Python 3; `make model` also needs Debian's `rumur`.
     make ci             the test command: what CI runs
     make model          protocol models, outside CI
     make synth place    synthesis and placement of both levels
-    make route-lrb_channel eco-lrb_channel final-lrb_channel views-lrb_channel
-                        clock tree, routing, ECO, GDS and views of the partition
+    make route-lrb_channel eco-lrb_channel eco-repair-lrb_channel final-lrb_channel views-lrb_channel
+                        clock tree, routing, ECO, repair after the ECO's
+                        reroute, GDS and views of the partition
     make final-lrb_top views-lrb_top
                         the top, placed against the routed partition's views:
                         clock tree, routing, ECO, clock-pin slew and hold
                         stages, GDS and views
     make signoff        both levels from the netlists to GDS, the sign-off command
                         at each level, the project's own checks and the hand-off
-                        set; 5 h 20 min to 6 h 20 min, outside CI. It runs in three phases
+                        set; 6 h 22 min for release 1.0 and longer on the
+                        mended RTL, outside CI. It runs in three phases
                         (scripts/make_signoff.sh): the partition's build; the
                         top's build beside the partition's sign-off run; the
                         top's sign-off run beside the checks. Logs of the side
