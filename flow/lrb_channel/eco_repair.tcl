@@ -44,6 +44,34 @@ foreach net [$block getNets] {
 # (HB1xp67) then drove 14.4 fF at 336 ps, and the worst path went from
 # -3.3 to -40.0 ps at SS (runs/clean_rebuild_5.rst). The repairs run once
 # more on the rerouted extraction, as in the ECO stage.
+#
+# The cell list keeps BUFx2 out, so the smallest buffer that slew repair
+# finds is the delay cell HB1xp67 (about 80 ps a stage at SS on a long
+# wire). A first run of this stage split the same wire with two more of
+# them, and three in series left -32.6 ps at SS. The HB cells therefore
+# belong to hold repair alone: they are kept out of slew and setup repair,
+# and every HB cell that an earlier repair put in as a buffer (any name
+# but hold*) becomes the BUFx3 of its own Vt before the repairs run.
+set delay_cells [get_lib_cells */HB*]
+set_dont_use $delay_cells
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^HB[0-9]xp67_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+    continue
+  }
+  if {[string match hold* [lindex [split [$inst getName] /] end]]} {
+    continue
+  }
+  set buffer [[ord::get_db] findMaster BUFx3_ASAP7_75t_$vt]
+  if {$buffer eq "NULL"} {
+    error "no BUFx3_ASAP7_75t_$vt in the kit's cells"
+  }
+  puts "REPAIR delay cell used as a buffer: [$inst getName] $master -> [$buffer getName]"
+  $inst swapMaster $buffer
+  incr swapped
+}
+puts "REPAIR delay cells used as buffers, now BUFx3: $swapped"
 repair_design -slew_margin 10
 global_route -start_incremental
 
@@ -68,6 +96,10 @@ foreach net [$block getNets] {
 puts "REPAIR nets of the slew repair made again: $remade"
 
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+# Hold repair gets the delay cells back; the cell list is applied again so
+# that nothing it keeps out is freed with them.
+unset_dont_use $delay_cells
+apply_dont_use $::env(DONT_USE)
 repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 5
 
 # CELLS IN A VIOLATION OF THE ECO'S ROUTE
