@@ -50,7 +50,7 @@ $(CHANNEL_DIR)/fp/floorplan.digest: $(CHANNEL_NETLIST) flow/lrb_channel/floorpla
 $(CHANNEL_DIR)/fp/floorplan.odb: $(CHANNEL_DIR)/fp/floorplan.digest
 	$(call openroad_stage,flow/lrb_channel/floorplan.tcl,$(@D)/floorplan.log,NETLIST=$(CHANNEL_NETLIST))
 
-$(CHANNEL_DIR)/pdn/pdn.digest: $(CHANNEL_DIR)/fp/floorplan.odb flow/lrb_channel/pdn.tcl FORCE
+$(CHANNEL_DIR)/pdn/pdn.digest: $(CHANNEL_DIR)/fp/floorplan.odb flow/lrb_channel/pdn.tcl flow/common/grid_feed.tcl FORCE
 	$(digest)
 $(CHANNEL_DIR)/pdn/pdn.odb: $(CHANNEL_DIR)/pdn/pdn.digest
 	$(call openroad_stage,flow/lrb_channel/pdn.tcl,$(@D)/pdn.log,SOURCE=$(patsubst %/pdn/pdn.odb,%/fp/floorplan.odb,$@))
@@ -86,7 +86,7 @@ $(TOP_DIR)/fp/floorplan.digest: $(TOP_NETLIST) $(CHANNEL_ABSTRACT) flow/lrb_top/
 $(TOP_DIR)/fp/floorplan.odb: $(TOP_DIR)/fp/floorplan.digest
 	$(call openroad_stage,flow/lrb_top/floorplan.tcl,$(@D)/floorplan.log,NETLIST=$(TOP_NETLIST) ABSTRACT=$(CHANNEL_ABSTRACT))
 
-$(TOP_DIR)/pdn/pdn.digest: $(TOP_DIR)/fp/floorplan.odb flow/lrb_top/pdn.tcl FORCE
+$(TOP_DIR)/pdn/pdn.digest: $(TOP_DIR)/fp/floorplan.odb flow/lrb_top/pdn.tcl flow/common/grid_feed.tcl FORCE
 	$(digest)
 $(TOP_DIR)/pdn/pdn.odb: $(TOP_DIR)/pdn/pdn.digest
 	$(call openroad_stage,flow/lrb_top/pdn.tcl,$(@D)/pdn.log,SOURCE=$(patsubst %/pdn/pdn.odb,%/fp/floorplan.odb,$@) BUMPS=$(@D)/bumps.txt)

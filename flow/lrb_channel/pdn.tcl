@@ -1,3 +1,4 @@
+source $::env(FLOW_DIR)/common/grid_feed.tcl
 read_db $::env(SOURCE)
 
 # SUPPLY NETS
@@ -42,5 +43,8 @@ add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Rows with a rail that no via stack reaches within two strap pitches.
+block_unfed_rows 4.32
 
 write_db $::env(RESULT)

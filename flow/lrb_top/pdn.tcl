@@ -1,3 +1,4 @@
+source $::env(FLOW_DIR)/common/grid_feed.tcl
 read_db $::env(SOURCE)
 
 # SUPPLY NETS
@@ -112,5 +113,8 @@ foreach net_name {VDD VSS} start [list [expr {$first_vss + 27.0}] [expr {$first_
   puts "$net_name bump sites: $sites"
 }
 close $channel
+
+# Rows with a rail that no via stack reaches within two strap pitches.
+block_unfed_rows 4.32
 
 write_db $::env(RESULT)
