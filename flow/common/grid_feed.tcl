@@ -36,6 +36,16 @@ proc block_unfed_rows {reach_um} {
   if {[dict size $feeds] == 0} {
     error "no M2 via stacks on the supply nets: the grid is not built"
   }
+  # Taps and end caps already stand in the rows; the blockages leave them
+  # out, since the placement check counts a fixed cell under a blockage as
+  # one that is not in a row.
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+      set ibox [$inst getBBox]
+      dict lappend fixed [$ibox yMin] [list [$ibox xMin] [$ibox xMax]]
+    }
+  }
   set blocked 0
   set area 0.0
   foreach row [$block getRows] {
@@ -60,7 +70,26 @@ proc block_unfed_rows {reach_um} {
         lappend gaps [list $from $x1]
       }
     }
+    set cells {}
+    if {[dict exists $fixed [$box yMin]]} {
+      set cells [lsort -integer -index 0 [dict get $fixed [$box yMin]]]
+    }
+    set pieces {}
     foreach gap $gaps {
+      lassign $gap g0 g1
+      foreach cell $cells {
+        lassign $cell c0 c1
+        if {$c1 <= $g0 || $c0 >= $g1} {
+          continue
+        }
+        if {$c0 > $g0} {
+          lappend pieces [list $g0 $c0]
+        }
+        set g0 [expr {max($g0, $c1)}]
+      }
+      lappend pieces [list $g0 $g1]
+    }
+    foreach gap $pieces {
       lassign $gap g0 g1
       if {$g1 <= $g0} {
         continue
