@@ -263,17 +263,50 @@ foreach pin [all_registers -clock_pins] {
 }
 set tree [dict get $partition_views slow]
 set inside [expr {([dict get $tree min] + [dict get $tree max]) / 2.0}]
-set step 0
-while {$step < 30} {
+# One delay buffer moves a side by about 22 ps at SS, more than the 16 ps
+# window. On the mended RTL the loop stepped past the window from 8.1 ps
+# short to 13.6 ps over, then delayed the trunk and the registers in turn
+# (registers 230 to 510 ps, trunk 191 to 274 ps) until the measurement
+# failed. So the loop stops at the first step that crosses the target, and
+# keeps that buffer only if it left the registers nearer the target.
+proc measure_balance {trunk_pins register_pins inside} {
   sta::worst_slack_cmd max
   set trunk_times [late_arrivals $trunk_pins slow]
-  set trunk_arrival [expr {[tcl::mathop::+ {*}$trunk_times] / [llength $trunk_times]}]
   set register_times [late_arrivals $register_pins slow]
+  if {[llength $trunk_times] == 0 || [llength $register_times] == 0} {
+    error "clock balance: no slow-corner clock arrival at the partitions' clock pins or the registers"
+  }
+  set trunk_arrival [expr {[tcl::mathop::+ {*}$trunk_times] / [llength $trunk_times]}]
   set registers [expr {([tcl::mathfunc::min {*}$register_times] + [tcl::mathfunc::max {*}$register_times]) / 2.0}]
-  set target [expr {$trunk_arrival + $inside}]
+  return [list $trunk_arrival $registers [expr {$trunk_arrival + $inside}]]
+}
+set step 0
+set last ""
+while {$step < 30} {
+  lassign [measure_balance $trunk_pins $register_pins $inside] trunk_arrival registers target
+  set miss [expr {$registers - $target}]
   puts [format "balance step %d: trunk %.1f registers %.1f target %.1f" \
     $step $trunk_arrival $registers $target]
-  if {abs($registers - $target) < 8.0} {
+  if {abs($miss) < 8.0} {
+    break
+  }
+  if {$last ne "" && ($miss < 0) != ([dict get $last miss] < 0)} {
+    if {abs([dict get $last miss]) < abs($miss)} {
+      set buffer [dict get $last buffer]
+      set late [dict get $last late]
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      [$late findITerm A] disconnect
+      [$late findITerm A] connect $input
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      lassign [measure_balance $trunk_pins $register_pins $inside] trunk_arrival registers target
+      puts [format "balance: last delay buffer taken out, trunk %.1f registers %.1f target %.1f" \
+        $trunk_arrival $registers $target]
+    } else {
+      puts "balance: target crossed, last delay buffer kept"
+    }
     break
   }
   if {$registers < $target} {
@@ -288,6 +321,7 @@ while {$step < 30} {
   [$late findITerm A] disconnect
   [$late findITerm A] connect $net
   estimate_parasitics -placement
+  set last [dict create miss $miss late $late buffer [$block findInst clock_delay_$step]]
   incr step
 }
 
