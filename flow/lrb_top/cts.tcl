@@ -365,12 +365,19 @@ if {[llength $channel_clock_pins] > 0} {
   puts "channel leaves $groups"
   set channel_pins {}
   set strip_pins {}
+  # Matched by the database's own names: the timer writes a bracket in an
+  # instance name without the escape that the database keeps, and on the
+  # mended RTL no channel flop matched by the timer's name, so the loop
+  # below found no arrival and the stage stopped.
   foreach pin $register_pins {
-    if {[dict exists $channel_names [get_name [$pin instance]]]} {
+    if {[dict exists $channel_names [[sta::sta_to_db_inst [$pin instance]] getName]]} {
       lappend channel_pins $pin
     } else {
       lappend strip_pins $pin
     }
+  }
+  if {[llength $channel_pins] != [llength $channel_clock_pins] || [llength $strip_pins] == 0} {
+    error "channel branch: [llength $channel_pins] of [llength $channel_clock_pins] channel flops found among the registers, [llength $strip_pins] others"
   }
   estimate_parasitics -placement
   set head [$block findInst channel_clock_head]
