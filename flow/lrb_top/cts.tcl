@@ -266,8 +266,8 @@ set inside [expr {([dict get $tree min] + [dict get $tree max]) / 2.0}]
 # One delay buffer moves a side by about 22 ps at SS, more than the 16 ps
 # window. On the mended RTL the loop stepped past the window from 8.1 ps
 # short to 13.6 ps over, then delayed the trunk and the registers in turn
-# (registers 230 to 510 ps, trunk 191 to 274 ps) until the measurement
-# failed. So the loop stops at the first step that crosses the target, and
+# (registers 230 to 510 ps, trunk 191 to 274 ps by step 17, where the log
+# ends). So the loop stops at the first step that crosses the target, and
 # keeps that buffer only if it left the registers nearer the target.
 proc measure_balance {trunk_pins register_pins inside} {
   sta::worst_slack_cmd max
