@@ -149,12 +149,106 @@ the hold repair (they are kept out of synthesis already), so that slew and
 long-wire buffering use real buffers, and to time the repaired path on
 extracted wires before the route.
 
-Not reached in this session
----------------------------
+Delay cells kept for hold repair (commit 3fd98a0)
+--------------------------------------------------
 
-The partition's finish, views and sign-off on the mended RTL, the whole top
-and its sign-off, the project checks, the hand-off set and the release runs.
-On this machine the partition's detailed route and the ECO's whole reroute
-took about 1 h 45 min each, so a ``make signoff`` from an empty build folder
-takes longer than one working session and has to be carried over through the
-build folder.
+The cell list keeps BUFx2 out, so the smallest buffer that slew and long-wire
+repair could find was the delay cell HB1xp67. The repair stage now keeps the
+HB cells out of its slew and setup repairs and gives them back to its hold
+repair, and first turns every HB cell that an earlier repair put in as a
+buffer (any name but ``hold*``: 79 on this database, ``wire*`` and
+``load_slew*`` from global-route and ECO repairs) into the BUFx3 of the same
+threshold voltage. Run on the same ECO database (03:44 to 04:11), it repaired
+one slew net and one setup endpoint, put in three hold cells, moved the same
+NAND5xp2 off the M1 violation and routed 141 nets again with no violation on
+the first try:
+
+.. code-block:: text
+
+   REPAIR delay cells used as buffers, now BUFx3: 79
+   REPAIR route: routed on try 1
+   STAGE eco_repair corner slow setup_wns 8.7 setup_tns 0.0 hold_wns 28.0
+   STAGE eco_repair corner fast setup_wns 212.0 setup_tns 0.0 hold_wns 5.3
+   STAGE eco_repair clock slow flop sinks 6782 insertion 243.3 to 284.6 skew 41.2
+   STAGE eco_repair cells 46996 slvt 2.1% hold_cells 2259 clock_cells 956
+
+Partition sign-off on that layout: IR fails
+-------------------------------------------
+
+``make signoff`` was started again in the same clone at 3fd98a0 (04:12). The
+finish and views took 6 minutes; the partition's sign-off run beside the
+top's build read SIGNOFF FAIL, 28 passed, failed: ir. Setup +8.7 ps at SS,
+hold +5.3 ps at FF, DRC 0, LVS clean, bench 15 of 15 items, coverage 100 /
+100%, mutants 96.7%, 46,996 cells, utilization 53.8%:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed
+         fail drop/VSS: 0.52429 % (at most 0.4), 3.67 mV at u_pc1.u_wr_path/place5700 (142.236, 7.56)
+
+The drop is local. Every cell on the VSS rail at y = 7.56 um right of x =
+118.7 um reads the same 3.67 mV, and the clock root buffer
+``clkbuf_0_u_pc1.u_wr_path/transmit_clk`` (BUFx16f) on the same rail reads
+3.0 mV (0.43%). That rail is the top rail of the row just below u_pc1's
+replay RAM. The core grid's M5 straps stop at the macro grid's 1.08 um halo,
+which ends on that rail, and pdngen put an M2 via stack on it only from x =
+36.7 to 114.4 um, so the cells at its right end were fed over up to 35 um of
+M2 followpin (about 46 ohm/um). On the rail one row lower (y = 7.02 um) and
+on the rail at the halo's upper edge above each macro the stacks stand at the
+full 2.16 um pitch. Release 1.0 had the same grid and read 0.378%: no cell of
+that strength happened to sit there.
+
+The same gap lies under every macro: a scan of the partition's grid for row
+stretches farther than 4.32 um from each M2 via stack on one of their rails
+found 11 stretches (32.2 um2) in the partition, under both replay RAMs, both
+replay-entry RAMs, both trackers and the lower row of return buffers, and 2 (4.7
+um2) in the top. The power-grid stage of both levels now puts a hard
+placement blockage on those stretches (commits ced5497 and d51b1e9; the
+blockages leave out the taps and end caps that stand there, which the
+placement check would otherwise count as cells out of rows), so the
+partition is built again from its floorplan.
+
+Top clock balance
+-----------------
+
+The top's build beside that sign-off run stopped in its tree stage. The
+balance loop adds one BUFx4 (about 22 ps at SS) at a time ahead of the
+register tree or the trunk until the registers' window is centred within 8
+ps of the trunk's arrival plus the partition's mean internal latency. On the
+mended RTL it stepped from 8.1 ps short to 13.6 ps over, and then delayed
+the trunk and the registers in turn (registers 230 to 510 ps by step 17,
+where the log ends), and the stage stopped on an empty list of arrivals:
+
+.. code-block:: text
+
+   balance step 8: trunk 186.9 registers 404.9 target 413.0
+   balance step 9: trunk 186.9 registers 426.6 target 413.0
+   balance step 10: trunk 208.3 registers 422.9 target 434.4
+   ...
+   balance step 17: trunk 273.6 registers 509.7 target 499.8
+   Error: cts.tcl, 361 not enough arguments to math function "min"
+
+The loop now stops at the first buffer that crosses the target and keeps it
+only if it left the registers nearer (commit 1d8f3d6). Run by hand on the
+same placed top, the stage then stopped with the same error, reported at the
+same command: the channel branch, which comes after the loop. The branch finds its flops among the timer's registers by name, the
+timer writes ``u_retry_seq.phy_rty_addr[0]$_SDFFE_PN0P_`` where the database
+keeps ``u_retry_seq.phy_rty_addr\[0\]$_SDFFE_PN0P_``, and so its list of
+channel registers came out empty. So the first run's error came from the
+branch too, and the lines that its loop printed after step 17 were lost from
+the log with the error; how far that loop went is not known. The branch now
+matches by the database's names and stops with a message
+if any channel flop is missing (commit 1a56672). With both fixes the stage
+ran through on the views of 3fd98a0 (06:11):
+
+.. code-block:: text
+
+   balance step 9: trunk 186.9 registers 426.6 target 413.0
+   balance: last delay buffer taken out, trunk 186.9 registers 404.9 target 413.0
+   channel step 2: channel 405.0 registers 406.5
+   STAGE tree clock slow clk hierarchy insertion 387.8 to 440.7 skew 52.9
+   STAGE tree clock worst sink slew 55.0
+   STAGE tree cells 20752 slvt 1.8% hold_cells 0 clock_cells 314
+
+That database was made outside make for the test; the top is built by make
+on the new partition.

@@ -585,6 +585,17 @@ not the sign-off command's.
      - 0 (router)
      - 46,998 (2,340 hold cells, SLVT 2.1%)
      - three HB1xp67 hold cells in series as slew and long-wire buffers on the worst path; finish, views and sign-off not run
+   * - make signoff of the mended RTL: repair stage without delay cells as buffers, partition sign-off
+     - lrb_channel
+     - 3fd98a0, same clone
+     - repair stage again on the ECO's database (79 HB cells used as buffers made BUFx3; routed on the first try), finish, views, whole sign-off: SIGNOFF FAIL, 28 pass, failed: ir
+     - +8.7 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 46,996 (2,259 hold cells, SLVT 2.1%)
+     - VSS drop 0.524% against 0.4% in the row under u_pc1's replay RAM, whose top rail had no via stack across the RAM's width; the top's tree stage stopped in its clock balance loop
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of

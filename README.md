@@ -19,17 +19,22 @@ the reset (the ring node raises no request at byte 11 while it sees the core
 in reset). Bench runs `write_timeout_one` and `reset_sweep_ring` fail on the
 RTL of release 1.0 and pass on the mended RTL.
 
-**Neither level is signed off on the mended RTL yet.** The partition is being
-built again from synthesis on it ([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)):
-its ECO's whole reroute left setup at -40.0 ps at SS and one M1 spacing
-violation, so a repair stage after the ECO now repairs slew, setup and hold
-again on the rerouted wires and moves a cell off a violation that no route
-can clear. That stage routed clean, but one path still misses setup by 32.6
-ps at SS, through three hold cells (HB1xp67) that the slew and long-wire
-repairs chose as buffers; keeping those cells out of every repair but the
-hold repair is the next step. The top has not been rebuilt on the mended RTL:
-its layout, its sign-off and the top and hierarchy figures in the table below
-are those of release 1.0.
+**Neither level is signed off on the mended RTL yet.** Its partition was
+built from synthesis, and once a repair stage after the ECO kept the delay
+cells for hold repair alone its layout (commit 3fd98a0) met timing: setup
++8.7 ps at SS and hold +5.3 ps at FF by sign-off. Its sign-off run passed
+every check but one, the static IR drop: 0.524% on VSS against the
+partition's 0.4%, in the row just below a replay RAM. The power grid put no
+via stack on that row's upper rail across the RAM's width, so cells there
+were fed along 35 um of M2 rail. Release 1.0 has the same gap and read
+0.378% there. The power-grid stage of both levels now keeps
+cells out of every row stretch that no via stack reaches, and the partition
+is being built again from its floorplan on that grid
+([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)). The top's tree stage
+stopped on the mended RTL in its clock balance and channel branch; both are
+mended (commits 1d8f3d6 and 1a56672) and the stage then runs through, but
+the top has not been built on the mended RTL: its layout, its sign-off and
+the top and hierarchy figures in the table below are those of release 1.0.
 
 The table gives release 1.0 (commit c3708e3), whose RTL has both faults.
 There the partition `lrb_channel` was signed off: on its 150.93 um outline
@@ -100,13 +105,13 @@ shared by neighbouring loads (840 to 113).
 
 Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
 
-- Both levels on the mended RTL: the partition's repair stage, finish,
-  views and sign-off, then the top's whole build and sign-off, the project
-  checks, the hand-off set and the release runs
+- Both levels on the mended RTL: the partition's build on the new grid and
+  its sign-off, then the top's whole build and sign-off, the project checks,
+  the hand-off set and the release runs
   ([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)). On this machine a
   `make signoff` from an empty build folder takes longer than one working
-  session (the partition's detailed route and the ECO's whole reroute took
-  about 1 h 45 min each), so it is carried over through the build folder.
+  session (the partition's detailed route and the ECO's whole reroute each
+  took up to 1 h 45 min), so it is carried over through the build folder.
 - The top's IR drop by sign-off: 2.07% on VDD and 2.21% on VSS against the
   top's 1.6% share, at the centres of partitions 2 and 3. The analysis puts
   each partition's power on one point of each M6 supply strap, on the
@@ -172,7 +177,10 @@ the ring whose byte 1 reaches the node a few ns after a core reset of the
 minimum 128 cycles starts (a window of about 4.5 ns, 6 to 10 ns after the
 start in the bench's sweep) is applied after the reset. A write timeout of 2
 or more avoids the first. The second was not seen in the same case with a
-140-cycle reset.
+140-cycle reset. Its power grids leave the row below each macro with one
+rail that no via stack reaches across the macro's width (11 stretches in
+the partition, 2 in the top); its sign-off read 0.378% of drop in the
+partition, within the limit, but a stronger cell placed there can exceed it.
 
 In 1.0 the partition `lrb_channel` is signed off (SIGNOFF PASS, its release
 run too). The top `lrb_top` passes every sign-off check but its IR row,
