@@ -53,15 +53,16 @@ $(CHANNEL_DIR)/route/route.odb: $(CHANNEL_DIR)/route/route.digest
 eco-lrb_channel: $(CHANNEL_DIR)/route/eco.odb
 
 $(CHANNEL_DIR)/route/eco.digest: $(CHANNEL_DIR)/route/route.odb $(CHANNEL_SDC) $(CELL_LIST) \
-  flow/lrb_channel/eco.tcl $(CHANNEL_STAGE_TCL) FORCE
+  flow/lrb_channel/eco.tcl flow/lrb_top/eco_route.tcl $(CHANNEL_STAGE_TCL) FORCE
 	$(digest)
 $(CHANNEL_DIR)/route/eco.odb: $(CHANNEL_DIR)/route/eco.digest
 	$(call route_stage,flow/lrb_channel/eco.tcl,$(@D)/eco.log,SOURCE=$(CHANNEL_DIR)/route/route.odb SPEF=$(CHANNEL_DIR)/route/route.spef SDC=$(CHANNEL_SDC) DONT_USE=$(CELL_LIST))
 
 # REPAIR ON THE REROUTED DATABASE
-# The ECO routes every net again, so slew, setup and hold are repaired once
-# more on its extraction, and the touched nets and any the ECO's route left
-# in a violation are routed again.
+# The ECO's route moves wires (every wire if its retries reach their last
+# try), so slew, setup and hold are repaired once more on its extraction, and
+# the touched nets and any the ECO's route left in a violation are routed
+# again.
 eco-repair-lrb_channel: $(CHANNEL_DIR)/route/eco_repair.odb
 
 $(CHANNEL_DIR)/route/eco.spef: $(CHANNEL_DIR)/route/eco.odb ;

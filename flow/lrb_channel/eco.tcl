@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/kit.tcl
 source $::env(FLOW_DIR)/lrb_channel/report.tcl
+source $::env(FLOW_DIR)/lrb_top/eco_route.tcl
 read_db $::env(SOURCE)
 
 set macro_libs [lmap master {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64} {
@@ -245,20 +246,15 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 global_connect
 
 # DETAILED ROUTE
-# The whole design is routed again on its guides. On the 150.93 um outline
-# the incremental route stopped (DRT-1231) on a scan-enable pin of a net that
-# the ECO had not touched, which pin access in the same state still reached
-# (runs/partition_outline_2.rst).
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-detailed_route \
-  -output_drc $reports/eco_drc.rpt \
-  -or_seed 7 \
-  -verbose 1
+# Incremental, with the retries of the top's ECO stages. On the 150.93 um
+# outline the incremental route stopped (DRT-1231) on a scan-enable pin of a
+# net that the ECO had not touched (runs/partition_outline_2.rst), so this
+# stage used to route the whole design again on its guides. That took up to
+# 1 h 45 min on the mended RTL and moved the wires that the repairs had been
+# chosen on (setup -3.3 to -40.0 ps at SS), while the repair stage after it
+# routed incrementally on its first try twice (runs/clean_rebuild_5.rst).
+# Only the retries' last try now routes every net again.
+eco_detailed_route $reports/eco_drc.rpt "ECO"
 check_antennas -report_file $reports/antenna_eco.rpt
 # A net with pins and no wire would be an open at sign-off: stop here.
 set open_nets {}

@@ -39,11 +39,11 @@ foreach net [$block getNets] {
 }
 
 # SLEW, SETUP AND HOLD ON THE REROUTED WIRES
-# The ECO routes every net again, so its repairs were chosen on wires that
-# no longer exist. On the mended RTL a long-wire buffer of hold-cell size
-# (HB1xp67) then drove 14.4 fF at 336 ps, and the worst path went from
-# -3.3 to -40.0 ps at SS (runs/clean_rebuild_5.rst). The repairs run once
-# more on the rerouted extraction, as in the ECO stage.
+# The ECO's route moves wires after its repairs were chosen (every wire, when
+# it routed the whole design again). On the mended RTL a long-wire buffer
+# of hold-cell size (HB1xp67) then drove 14.4 fF at 336 ps, and the worst
+# path went from -3.3 to -40.0 ps at SS (runs/clean_rebuild_5.rst). The
+# repairs run once more on the rerouted extraction, as in the ECO stage.
 #
 # The cell list keeps BUFx2 out, so the smallest buffer that slew repair
 # finds is the delay cell HB1xp67 (about 80 ps a stage at SS on a long
