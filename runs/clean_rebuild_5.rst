@@ -252,3 +252,84 @@ ran through on the views of 3fd98a0 (06:11):
 
 That database was made outside make for the test; the top is built by make
 on the new partition.
+
+Partition on the new grid
+-------------------------
+
+The partition was built again from its floorplan in a second clone, with the
+synthesis results of the first copied into its build folder (their digests
+matched, so synthesis was not run again). Its placement first stopped in the
+placement check (DPL-0004 on 6 end caps and 2 taps under the new blockages;
+commit d51b1e9 leaves them out); the grid stage then blocked 11 stretches
+(32.2 um2), and the floorplan check passed on the placement. The clock tree,
+global route and detailed route, with the CI run and a top trial beside it
+(05:41 to 07:30):
+
+.. code-block:: text
+
+   STAGE global corner slow setup_wns -28.0 setup_tns -83.6 hold_wns 28.4
+   STAGE repair corner slow setup_wns 12.3 setup_tns 0.0 hold_wns 29.1
+   STAGE repair corner fast setup_wns 216.8 setup_tns 0.0 hold_wns 7.7
+   STAGE repair cells 46639 slvt 2.2% hold_cells 2052 clock_cells 944
+   detailed route: 21908, 4808, 3833, 203, 5, 0 violations after passes 0 to 5 (85 min)
+   STAGE route corner slow setup_wns 23.1 setup_tns 0.0 hold_wns 31.1
+   STAGE route corner fast setup_wns 217.5 setup_tns 0.0 hold_wns 3.1
+   STAGE route clock slow flop sinks 6782 insertion 227.0 to 286.6 skew 59.6
+
+During that route the partition's ECO was changed to route incrementally,
+with the DRT-1231 retries that the top's ECO stages and the repair stage
+use, whose last try routes every net again (commit 53cdc8a). The build was
+let finish its route under the old makefile and then taken on by a new make
+at 53cdc8a, so that the ECO stage's digest is that of the committed
+makefile.
+
+Top trial to global route
+-------------------------
+
+To find any further fault of the top's flow on the mended RTL before the new
+partition is ready, the top was built by make to its global route in the
+first clone, against copies of the views of the partition of 3fd98a0 given
+on make's command line (so that make did not build that partition again).
+These results are a trial only: the top is built again on the new
+partition's views. Its stages ran through (placement to 07:07, tree to 07:25, global route
+and its repairs to 07:44):
+
+.. code-block:: text
+
+   STAGE global corner slow setup_wns -17.5 setup_tns -17.5 hold_wns 32.6
+   STAGE global corner fast setup_wns 186.9 setup_tns 0.0 hold_wns -13.4 hold_tns -1566.2
+   STAGE repair corner slow setup_wns 30.5 setup_tns 0.0 hold_wns 43.2
+   STAGE repair corner fast setup_wns 208.1 setup_tns 0.0 hold_wns -10.3 hold_tns -71.2
+   STAGE repair clock slow clk partition sinks 4 insertion 212.3 to 224.5 skew 12.2
+   STAGE repair clock slow clk hierarchy insertion 400.8 to 476.3 skew 75.5
+   STAGE repair cells 23319 slvt 1.7% hold_cells 2484 clock_cells 313
+
+Hold repair at global route stopped within its margin (RSZ-0064) with
+``u_channel0/ctl_pc0_cpl_ready``, a partition input, at -10.3 ps at FF; the
+same kind of pin was the thinnest hold path of release 1.0 (+1.8 ps on
+``ctl_pc6_cpl_ready`` into ``u_channel3`` after the top's hold stage). The
+top's detailed route, ECO, slew and hold stages were not run in the trial.
+
+Partition ECO and repair stage on the new grid
+----------------------------------------------
+
+The ECO stage (07:30 to 08:30) repaired 5 slew nets and put in 2 hold cells,
+routed its 24 touched nets incrementally on the first try (no DRT-1231; 33
+minutes of detailed route against up to 1 h 45 min for the whole reroute),
+and ended with setup missed at SS:
+
+.. code-block:: text
+
+   ECO route: routed on try 1
+   STAGE eco corner slow setup_wns -69.2 setup_tns -155.8 hold_wns 30.8
+   STAGE eco corner fast setup_wns 217.9 setup_tns 0.0 hold_wns 4.4
+   STAGE eco clock slow flop sinks 6782 insertion 227.3 to 284.0 skew 56.7
+   STAGE eco cells 46646 slvt 2.2% hold_cells 2056 clock_cells 944
+
+Its worst path was not read in this session. The repair stage that followed
+found 64 HB cells used as buffers and made them BUFx3, repaired one slew net
+and was routing 108 nets again when the session ended; its result, the
+finish, the views, the partition's sign-off and the top's build on it are
+not reached. The ECO stage's own slew repair still may take HB1xp67 as a
+buffer (only the repair stage keeps the delay cells out), which is the
+likely cause of the -69.2 ps and is not yet shown.

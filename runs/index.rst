@@ -596,6 +596,28 @@ not the sign-off command's.
      - 0 (sign-off)
      - 46,996 (2,259 hold cells, SLVT 2.1%)
      - VSS drop 0.524% against 0.4% in the row under u_pc1's replay RAM, whose top rail had no via stack across the RAM's width; the top's tree stage stopped in its clock balance loop
+   * - partition on the new grid (rows without a via stack blocked)
+     - lrb_channel
+     - ced5497 and d51b1e9 (grid), 53cdc8a (incremental ECO route), second clone, empty HOME, synthesis copied
+     - placement, tree, global and detailed route (0 violations after 6 passes), ECO routed incrementally on the first try; repair stage running at the session's end
+     - +23.1 route / -69.2 ECO (flow)
+     - -155.8 (ECO)
+     - +3.1 route / +4.4 ECO (flow)
+     - 0
+     - 0 (router)
+     - 46,646 (2,056 hold cells, SLVT 2.2%)
+     - 11 row stretches (32.2 um2) blocked; ECO's worst path not yet read
+   * - top trial to global route on the partition views of 3fd98a0
+     - lrb_top
+     - 5110cda flow, first clone, views given on make's command line
+     - placement, tree (balance and channel branch mended), global route and its repairs; a trial only
+     - +30.5 (flow)
+     - 0
+     - -10.3 (flow, FF)
+     - 0
+     - n/a
+     - 23,319 (2,484 hold cells, SLVT 1.7%)
+     - partition clock pins 12.2 ps apart at SS; hold left at u_channel0/ctl_pc0_cpl_ready
 
 (*) These runs used netlists synthesized from the working tree at 04:51 and
 04:52 of the day, before the read path of commit 0dac85a and the replay fix of

@@ -30,7 +30,10 @@ were fed along 35 um of M2 rail. Release 1.0 has the same gap and read
 0.378% there. The power-grid stage of both levels now keeps
 cells out of every row stretch that no via stack reaches, and the partition
 is being built again from its floorplan on that grid
-([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)). The top's tree stage
+([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)): it routed clean
+(setup +23.1 ps, hold +3.1 ps by the flow) and its ECO, now routed
+incrementally, ended at setup -69.2 ps at SS; the repair stage after it,
+the finish, the views and its sign-off are not yet reached. The top's tree stage
 stopped on the mended RTL in its clock balance and channel branch; both are
 mended (commits 1d8f3d6 and 1a56672) and the stage then runs through, but
 the top has not been built on the mended RTL: its layout, its sign-off and
@@ -109,9 +112,12 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
   its sign-off, then the top's whole build and sign-off, the project checks,
   the hand-off set and the release runs
   ([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)). On this machine a
-  `make signoff` from an empty build folder takes longer than one working
-  session (the partition's detailed route and the ECO's whole reroute each
-  took up to 1 h 45 min), so it is carried over through the build folder.
+  `make signoff` from an empty build folder has taken longer than one
+  working session (the partition's detailed route and its ECO's former whole
+  reroute each took up to 1 h 45 min), so it is carried over through the
+  build folder. The partition's ECO now routes incrementally (commit
+  53cdc8a) and routes every net again only as the last of its DRT-1231
+  retries; it has not yet run so.
 - The top's IR drop by sign-off: 2.07% on VDD and 2.21% on VSS against the
   top's 1.6% share, at the centres of partitions 2 and 3. The analysis puts
   each partition's power on one point of each M6 supply strap, on the
@@ -128,11 +134,11 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
   partition's side by side, which lost the far side of every net that
   crosses a partition pin; every flat figure recorded before that commit
   lacks those wires ([runs/clean_rebuild_3.rst](runs/clean_rebuild_3.rst)).
-- The ECO stages of both levels route the whole design again when the
-  incremental router stops with DRT-1231 on a pin that the stage did not
-  touch (a scan-enable pin each time); the cause inside the router is not
-  known, and each such retry costs about 10 minutes at the top and 40 in
-  the partition.
+- The ECO stages of both levels take up more wires, and at the last try
+  route the whole design again, when the incremental router stops with
+  DRT-1231 on a pin that the stage did not touch (a scan-enable pin each
+  time); the cause inside the router is not known, and each such retry
+  costs about 10 minutes at the top and 40 or more in the partition.
 - The hold stage reads the slew stage's extraction, made without via
   resistance, for its choices, and only its closing report counts the kit's
   via resistances: an extraction in its own session ahead of the reroute
@@ -202,7 +208,7 @@ Python 3; `make model` also needs Debian's `rumur`.
     make synth place    synthesis and placement of both levels
     make route-lrb_channel eco-lrb_channel eco-repair-lrb_channel final-lrb_channel views-lrb_channel
                         clock tree, routing, ECO, repair after the ECO's
-                        reroute, GDS and views of the partition
+                        route, GDS and views of the partition
     make final-lrb_top views-lrb_top
                         the top, placed against the routed partition's views:
                         clock tree, routing, ECO, clock-pin slew and hold
