@@ -327,9 +327,18 @@ and ended with setup missed at SS:
    STAGE eco cells 46646 slvt 2.2% hold_cells 2056 clock_cells 944
 
 Its worst path was not read in this session. The repair stage that followed
-found 64 HB cells used as buffers and made them BUFx3, repaired one slew net
-and was routing 108 nets again when the session ended; its result, the
-finish, the views, the partition's sign-off and the top's build on it are
-not reached. The ECO stage's own slew repair still may take HB1xp67 as a
-buffer (only the repair stage keeps the delay cells out), which is the
-likely cause of the -69.2 ps and is not yet shown.
+(08:30 to 09:02) found 64 HB cells used as buffers and made them BUFx3,
+repaired one slew net, and routed 108 nets again on its first try:
+
+.. code-block:: text
+
+   REPAIR route: routed on try 1
+   STAGE eco_repair corner slow setup_wns 33.6 setup_tns 0.0 hold_wns 30.6
+   STAGE eco_repair corner fast setup_wns 217.0 setup_tns 0.0 hold_wns 6.2
+   STAGE eco_repair cells 46650 slvt 2.2% hold_cells 1995 clock_cells 944
+
+That points at the ECO stage's own slew repair, which still may take
+HB1xp67 as a buffer (only the repair stage keeps the delay cells out), as
+the cause of the -69.2 ps; the path itself was not read. The finish, the
+views, the partition's sign-off and the top's build on it were not reached
+in this session.

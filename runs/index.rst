@@ -599,13 +599,13 @@ not the sign-off command's.
    * - partition on the new grid (rows without a via stack blocked)
      - lrb_channel
      - ced5497 and d51b1e9 (grid), 53cdc8a (incremental ECO route), second clone, empty HOME, synthesis copied
-     - placement, tree, global and detailed route (0 violations after 6 passes), ECO routed incrementally on the first try; repair stage running at the session's end
-     - +23.1 route / -69.2 ECO (flow)
-     - -155.8 (ECO)
-     - +3.1 route / +4.4 ECO (flow)
+     - placement, tree, global and detailed route (0 violations after 6 passes), ECO routed incrementally on the first try, repair stage (64 HB buffers made BUFx3) routed on the first try; finish, views and sign-off not run
+     - +33.6 repair stage (-69.2 ECO, +23.1 route; flow)
+     - 0 (repair stage)
+     - +6.2 repair stage (flow)
      - 0
      - 0 (router)
-     - 46,646 (2,056 hold cells, SLVT 2.2%)
+     - 46,650 (1,995 hold cells, SLVT 2.2%)
      - 11 row stretches (32.2 um2) blocked; ECO's worst path not yet read
    * - top trial to global route on the partition views of 3fd98a0
      - lrb_top

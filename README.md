@@ -31,9 +31,10 @@ were fed along 35 um of M2 rail. Release 1.0 has the same gap and read
 cells out of every row stretch that no via stack reaches, and the partition
 is being built again from its floorplan on that grid
 ([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)): it routed clean
-(setup +23.1 ps, hold +3.1 ps by the flow) and its ECO, now routed
-incrementally, ended at setup -69.2 ps at SS; the repair stage after it,
-the finish, the views and its sign-off are not yet reached. The top's tree stage
+(setup +23.1 ps, hold +3.1 ps by the flow), its ECO, now routed
+incrementally, ended at setup -69.2 ps at SS, and the repair stage after it
+brought the layout to setup +33.6 ps at SS and hold +6.2 ps at FF by the
+flow; its finish, views and sign-off are not yet reached. The top's tree stage
 stopped on the mended RTL in its clock balance and channel branch; both are
 mended (commits 1d8f3d6 and 1a56672) and the stage then runs through, but
 the top has not been built on the mended RTL: its layout, its sign-off and
