@@ -342,3 +342,58 @@ HB1xp67 as a buffer (only the repair stage keeps the delay cells out), as
 the cause of the -69.2 ps; the path itself was not read. The finish, the
 views, the partition's sign-off and the top's build on it were not reached
 in this session.
+
+Partition finish, views and sign-off
+------------------------------------
+
+``make signoff`` was started in the second clone, brought to commit 9bf95e4
+(the commits after 53cdc8a change only documents and ``runs/``), with the
+same empty HOME, at 15:25 of the next session. Every partition stage through
+the repair stage was up to date by its digest, so make ran only the finish
+(nothing to do: its digest matched too) and the views, one corner a session
+(15:25 to 15:29). Beside the top's build, the partition's sign-off run of
+phase 2 (15:29 to 16:16) read:
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed
+         fail setup_slack_ns: 0.034148, recorded as 0.013746 (within 0.0189)
+   SIGNOFF FAIL lrb_channel (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every design check passed; the record check failed because the recorded
+figures were those of release 1.0, and setup moved by more than its
+tolerance. Lock was not applicable because the clone's folder had no copy of
+the locked limits beside it. check-reset-x, its bad case and scan shift
+through all 8 chains passed in the same branch.
+
+With the locked limits beside the clone, the partition's whole run was made
+again with ``--record`` and its own output folder (16:26 to 17:19, 4 cores,
+beside the top's detailed route), on the same files:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lrb_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +34.1 ps at SS (``ctl_pc1_cpl_ready`` into the clock gate
+of u_pc1's completion entry 1), hold +6.5 ps at FF (into ``wd_in[58]`` of
+u_pc1's replay RAM), static IR drop 0.378% (2.65 mV), port skew 27.6 ps,
+clock-pin slew 16.4 ps, 46,650 placed cells, 53.7% utilization, 0 router
+violations, DRC 0, bench 15 of 15 items, coverage 100% lines and branches,
+mutants 96.7% (control 100%), 104.6 mW. The figures in ``runs/signoff.csv``
+for the partition are this run's. The routed picture
+(``lrb_channel_route.png``) and the worst paths
+(``lrb_channel_route_paths.txt``) are of this layout and this run.
+
+The ECO's -69.2 ps is explained by the repair stage's own log: after it made
+the 64 HB buffers into BUFx3, its setup repair found no violation on
+estimated wires, and the routed result was +33.6 ps by the flow and +34.1 ps
+by sign-off. The ECO stage's slew repair still has HB1xp67 among its
+buffers; the repair stage after it corrects that, and the ECO stage itself
+was left as it is, since a change to it would make this layout no longer the
+one that the committed flow builds.

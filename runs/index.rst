@@ -607,6 +607,17 @@ not the sign-off command's.
      - 0 (router)
      - 46,650 (1,995 hold cells, SLVT 2.2%)
      - 11 row stretches (32.2 um2) blocked; ECO's worst path not yet read
+   * - partition finish, views and sign-off (make signoff of 9bf95e4, second clone)
+     - lrb_channel
+     - 9bf95e4 (stages up to date by digest from the row above), empty HOME
+     - views; whole run in phase 2: SIGNOFF FAIL on record alone (figures of release 1.0), lock not applicable; whole run with --record, locked limits beside the clone: SIGNOFF PASS, 28 passed
+     - +34.1 (sign-off)
+     - 0
+     - +6.5 (sign-off, FF)
+     - 0
+     - 0
+     - 46,650 (53.7% utilization)
+     - IR 0.378%; port skew 27.6 ps; mutants 96.7%
    * - top trial to global route on the partition views of 3fd98a0
      - lrb_top
      - 5110cda flow, first clone, views given on make's command line

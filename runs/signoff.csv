@@ -3,18 +3,18 @@ lrb_channel,bench_cycles,8129
 lrb_channel,bench_read_latency_cycles,5
 lrb_channel,bench_read_tbps,2.1718
 lrb_channel,bench_write_tbps,2.1718
-lrb_channel,cell_area_um2,6152.66
+lrb_channel,cell_area_um2,6154.68
 lrb_channel,core_area_um2,22132.5
 lrb_channel,die_area_um2,22779.9
 lrb_channel,excepted_endpoints,0
 lrb_channel,exceptions,2
-lrb_channel,hold_slack_ns,0.007032
+lrb_channel,hold_slack_ns,0.006468
 lrb_channel,period_ns,0.943
-lrb_channel,power_mw,104.745
-lrb_channel,setup_slack_ns,0.013746
-lrb_channel,synth_cells,40936
+lrb_channel,power_mw,104.586
+lrb_channel,setup_slack_ns,0.034148
+lrb_channel,synth_cells,41206
 lrb_channel,timed_endpoints,32516
-lrb_channel,wire_length_um,452556
+lrb_channel,wire_length_um,447142
 lrb_top,bench_cycles,8129
 lrb_top,bench_read_latency_cycles,5
 lrb_top,bench_read_tbps,2.1718

@@ -19,26 +19,18 @@ the reset (the ring node raises no request at byte 11 while it sees the core
 in reset). Bench runs `write_timeout_one` and `reset_sweep_ring` fail on the
 RTL of release 1.0 and pass on the mended RTL.
 
-**Neither level is signed off on the mended RTL yet.** Its partition was
-built from synthesis, and once a repair stage after the ECO kept the delay
-cells for hold repair alone its layout (commit 3fd98a0) met timing: setup
-+8.7 ps at SS and hold +5.3 ps at FF by sign-off. Its sign-off run passed
-every check but one, the static IR drop: 0.524% on VSS against the
-partition's 0.4%, in the row just below a replay RAM. The power grid put no
-via stack on that row's upper rail across the RAM's width, so cells there
-were fed along 35 um of M2 rail. Release 1.0 has the same gap and read
-0.378% there. The power-grid stage of both levels now keeps
-cells out of every row stretch that no via stack reaches, and the partition
-is being built again from its floorplan on that grid
-([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)): it routed clean
-(setup +23.1 ps, hold +3.1 ps by the flow), its ECO, now routed
-incrementally, ended at setup -69.2 ps at SS, and the repair stage after it
-brought the layout to setup +33.6 ps at SS and hold +6.2 ps at FF by the
-flow; its finish, views and sign-off are not yet reached. The top's tree stage
-stopped on the mended RTL in its clock balance and channel branch; both are
-mended (commits 1d8f3d6 and 1a56672) and the stage then runs through, but
-the top has not been built on the mended RTL: its layout, its sign-off and
-the top and hierarchy figures in the table below are those of release 1.0.
+**On the mended RTL the partition is signed off; the top is not yet.** The
+partition was built again from its floorplan on a power grid that keeps
+cells out of every row stretch that no via stack reaches (release 1.0 left
+the row below each macro fed along up to 35 um of M2 rail on one side, and an
+earlier layout of the mended RTL read 0.524% of IR drop there against the
+0.4% limit). Its whole `signoff run` on the layout of the `make signoff` of
+commit 9bf95e4 reads SIGNOFF PASS, 28 passed with the lock compared: setup
++34.1 ps at SS, hold +6.5 ps at FF, IR drop 0.378%, 46,650 cells at 53.7%
+utilization ([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)). The top
+is being built on that partition's views in the same run; its layout, its
+sign-off and the top and hierarchy figures in the table below are still
+those of release 1.0.
 
 The table gives release 1.0 (commit c3708e3), whose RTL has both faults.
 There the partition `lrb_channel` was signed off: on its 150.93 um outline
@@ -109,16 +101,14 @@ shared by neighbouring loads (840 to 113).
 
 Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
 
-- Both levels on the mended RTL: the partition's build on the new grid and
-  its sign-off, then the top's whole build and sign-off, the project checks,
-  the hand-off set and the release runs
+- The top on the mended RTL: its build on the signed-off partition, its
+  sign-off, the project checks, the hand-off set and the release runs
   ([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)). On this machine a
   `make signoff` from an empty build folder has taken longer than one
-  working session (the partition's detailed route and its ECO's former whole
-  reroute each took up to 1 h 45 min), so it is carried over through the
-  build folder. The partition's ECO now routes incrementally (commit
-  53cdc8a) and routes every net again only as the last of its DRT-1231
-  retries; it has not yet run so.
+  working session, so it is carried over through the build folder. The
+  partition's ECO stage still takes the delay cell HB1xp67 as a buffer in
+  its slew repair (setup -69.2 ps at SS on this layout); the repair stage
+  after it makes such cells BUFx3 (+34.1 ps by sign-off).
 - The top's IR drop by sign-off: 2.07% on VDD and 2.21% on VSS against the
   top's 1.6% share, at the centres of partitions 2 and 3. The analysis puts
   each partition's power on one point of each M6 supply strap, on the
