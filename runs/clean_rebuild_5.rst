@@ -397,3 +397,87 @@ by sign-off. The ECO stage's slew repair still has HB1xp67 among its
 buffers; the repair stage after it corrects that, and the ECO stage itself
 was left as it is, since a change to it would make this layout no longer the
 one that the committed flow builds.
+
+The partition's release run (``--release``, its own output folder, 17:29 to
+18:17, 4 cores, on the same files, after the ``--record`` run had written the
+figures) read SIGNOFF PASS, 29 passed, record included (18 of 18 figures
+within tolerance).
+
+Top on the signed-off partition: the detailed route stalls
+----------------------------------------------------------
+
+The top was built by the same ``make signoff`` on the new partition's views
+(phase 2, 15:29 on). Synthesis, floorplan, grid (2 row stretches blocked,
+under the two RAMs), pins, scan and placement ran through by 15:53. The tree
+stage (15:53 to 16:07) ran through with the mended balance loop and channel
+branch:
+
+.. code-block:: text
+
+   balance step 7: trunk 186.9 registers 381.4 target 399.7
+   balance step 8: trunk 186.9 registers 403.1 target 399.7
+   channel step 2: channel 404.3 registers 405.2
+   STAGE tree clock slow clk partition sinks 4 insertion 187.3 to 189.0 skew 1.7
+   STAGE tree clock slow clk hierarchy insertion 364.7 to 437.2 skew 72.4
+   STAGE tree cells 20744 slvt 1.8% hold_cells 0 clock_cells 312
+
+Global route and its repairs (16:07 to 16:15):
+
+.. code-block:: text
+
+   STAGE global corner slow setup_wns -16.9 setup_tns -54.8 hold_wns 34.5
+   STAGE global corner fast setup_wns 214.4 setup_tns 0.0 hold_wns -1.2
+   STAGE repair corner slow setup_wns 30.6 setup_tns 0.0 hold_wns 34.5
+   STAGE repair corner fast setup_wns 227.8 setup_tns 0.0 hold_wns 10.1
+   STAGE repair clock slow clk partition sinks 4 insertion 195.7 to 217.9 skew 22.2
+   STAGE repair clock slow clk hierarchy insertion 373.1 to 466.1 skew 93.0
+   STAGE repair clock worst sink slew 73.3
+   STAGE repair cells 21560 slvt 1.9% hold_cells 729 clock_cells 312
+
+Global routing ended with no overflow. Two figures are worse than in
+release 1.0: the partition clock pins, 1.7 ps apart on the tree's estimate,
+lie 22.2 ps apart on the global routes (u_channel0 and u_channel1 at 217.6
+and 217.9 ps, u_channel2 and u_channel3 at 204.6 and 195.7 ps; the trial on
+the earlier partition's views read 12.2 ps, release 1.0's final layout 9.6
+ps), and with them the skew through the hierarchy reads 93.0 ps at SS
+against the 100 ps limit (73.1 ps in release 1.0's final layout).
+
+The detailed route started at 16:15 and converged slowly, the later passes
+on one core:
+
+.. code-block:: text
+
+   violations after passes 0 to 5: 9563, 2441, 1729, 254, 138, 58 (pass 5 ended 18:34)
+   pass 6: 70% done after 39 minutes, 58 violations, load 1.0
+
+Release 1.0's whole detailed route of the top took 82 minutes. The report
+after pass 5 lists 17 shorts, 18 end-of-line keep-outs, 14 metal spacings, 5
+end-of-line spacings and 4 cut spacings, nearly all within x = 286 to 310 um
+and y = 157 to 168 um. That is the lower right corner of the error-log RAM
+(``u_error_log.u_log.u_macro``, mirrored, from x = 286.6 to 303.4 um and y
+= 162.0 um up, with its pins on its right edge), and the 4.6 um corridor
+between partition 1's top edge (y = 157.41 um) and the RAM, which the
+partition clock trunk and the M6 straps also use. The nets in the
+violations are long horizontal nets along the corridor that repair split
+into buffered stretches (for example ``net14042``, from a buffer at x = 265
+um to a retry-stage flop at x = 337 um), partition 1's controller inputs on
+their way down from their port buffers at the top edge (``net1211`` and
+``net1188`` into ``u_channel1/ctl_pc1_wr_data``), scan-enable and scan-in
+nets of the error log's flops, and the RAM's own read data (a short between
+``u_error_log.ram_rdata[2]`` and the RAM's obstruction on M4).
+
+The placement there is not denser than before. Read on the global-route
+databases, the corridor's cell area in the 20 um bin from x = 280 um is 33%
+of its area (889 pins), against 39% (1,148 pins) in the trial top on the
+earlier partition's views, and the bins along the whole corridor agree
+between the two within a few points. So the stall is not explained by
+placement density; its cause was not found in this session. The route was
+still in pass 6 when the session ended, and the top's ECO, slew and hold
+stages, finish, views, its sign-off and the project checks on the mended RTL
+were not reached.
+
+Candidates for the next top run, none tried yet: more room at the error-log
+RAM's pin side (a wider halo on its right edge, or a partial placement
+blockage over the corridor's stretch below the RAM's pin corner), and a
+clock balance of the partition clock pins on the global routes, since the
+tree's estimate put them 1.7 ps apart and the routes 22.2 ps.

@@ -618,6 +618,17 @@ not the sign-off command's.
      - 0
      - 46,650 (53.7% utilization)
      - IR 0.378%; port skew 27.6 ps; mutants 96.7%
+   * - top on the signed-off partition (same make signoff of 9bf95e4)
+     - lrb_top
+     - 9bf95e4, second clone, empty HOME
+     - placement, tree, global route and repairs (no overflow); detailed route 9563 to 58 violations in passes 0 to 5 (16:15 to 18:34), pass 6 on one core still running at the session's end; ECO, slew and hold stages, finish, views and sign-off not reached
+     - +30.6 (flow, global route)
+     - 0
+     - +10.1 (flow, global route, FF)
+     - 0
+     - 58 (router, pass 5)
+     - 21,560 (729 hold cells, SLVT 1.9%)
+     - violations at the error-log RAM's pin corner over partition 1; partition clock pins 22.2 ps apart, hierarchy skew 93.0 ps at SS (global route)
    * - top trial to global route on the partition views of 3fd98a0
      - lrb_top
      - 5110cda flow, first clone, views given on make's command line

@@ -24,13 +24,40 @@ partition was built again from its floorplan on a power grid that keeps
 cells out of every row stretch that no via stack reaches (release 1.0 left
 the row below each macro fed along up to 35 um of M2 rail on one side, and an
 earlier layout of the mended RTL read 0.524% of IR drop there against the
-0.4% limit). Its whole `signoff run` on the layout of the `make signoff` of
-commit 9bf95e4 reads SIGNOFF PASS, 28 passed with the lock compared: setup
-+34.1 ps at SS, hold +6.5 ps at FF, IR drop 0.378%, 46,650 cells at 53.7%
-utilization ([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)). The top
-is being built on that partition's views in the same run; its layout, its
-sign-off and the top and hierarchy figures in the table below are still
-those of release 1.0.
+0.4% limit). On the layout of the `make signoff` of commit 9bf95e4
+([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)), its whole
+`signoff run` reads SIGNOFF PASS, 28 passed with the lock compared, and its
+release run SIGNOFF PASS, 29 passed:
+
+| partition on the mended RTL | limit | measured |
+|---|---|---|
+| setup at SS, 943 ps | met | +34.1 ps |
+| hold at FF | met | +6.5 ps |
+| IR drop | 0.4% | 0.378% (2.65 mV) |
+| port skew | 47 ps | 27.6 ps |
+| clock-pin slew | 60 ps | 16.4 ps |
+| coverage | 90% | 100% lines, 100% branches |
+| mutants | 85% and 70% | 96.7% and 100% |
+| cells, utilization | 54% | 46,650 standard cells, 53.7% |
+| DRC, LVS | clean | 0, clean |
+| power | | 104.6 mW |
+
+Of the project's own checks, the reset check and scan shift through the
+partition's 8 chains passed on this layout; the checks that read both levels
+(the cell audit, the floorplan check, flat timing, the clock through the
+hierarchy, the hand-off set) wait for the top.
+
+The top was built on that partition's views in the same run through its
+global route (setup +30.6 ps, hold +10.1 ps by the flow, no overflow), but
+its detailed route stalled: 58 violations after 5 passes, nearly all at the
+pin corner of the error-log RAM above partition 1, with the later passes on
+one core; the cause is not yet found. At global route the partition clock
+pins lay 22.2 ps apart and the skew through the hierarchy read 93.0 ps at SS
+against the 100 ps limit. The top's layout, its sign-off and the top and
+hierarchy figures in the table below are still those of release 1.0.
+`runs/signoff.csv`, which `signoff run --record` writes and the record check
+compares against, holds the partition's figures of this run and the top's
+of release 1.0.
 
 The table gives release 1.0 (commit c3708e3), whose RTL has both faults.
 There the partition `lrb_channel` was signed off: on its 150.93 um outline
@@ -101,10 +128,14 @@ shared by neighbouring loads (840 to 113).
 
 Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
 
-- The top on the mended RTL: its build on the signed-off partition, its
-  sign-off, the project checks, the hand-off set and the release runs
-  ([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)). On this machine a
-  `make signoff` from an empty build folder has taken longer than one
+- The top on the mended RTL: its detailed route stalled at the error-log
+  RAM's pin corner (58 violations after 5 passes, more than 2 h 20 min;
+  release 1.0's whole route took 82 min), and the partition clock pins lay
+  22.2 ps apart on the global routes, with 93.0 ps of skew through the
+  hierarchy at SS against 100 ps. Its layout, sign-off, the project checks,
+  the hand-off set and the release run on the mended RTL are not done
+  ([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)). On this machine
+  a `make signoff` from an empty build folder has taken longer than one
   working session, so it is carried over through the build folder. The
   partition's ECO stage still takes the delay cell HB1xp67 as a buffer in
   its slew repair (setup -69.2 ps at SS on this layout); the repair stage
