@@ -471,13 +471,55 @@ databases, the corridor's cell area in the 20 um bin from x = 280 um is 33%
 of its area (889 pins), against 39% (1,148 pins) in the trial top on the
 earlier partition's views, and the bins along the whole corridor agree
 between the two within a few points. So the stall is not explained by
-placement density; its cause was not found in this session. The route was
-still in pass 6 when the session ended, and the top's ECO, slew and hold
-stages, finish, views, its sign-off and the project checks on the mended RTL
-were not reached.
+placement density alone. Pass 6 had made no progress for over 20 minutes
+(70% done, 58 violations, 19:00 to 19:21) when the run was stopped at 19:21,
+together with the rest of that ``make signoff``; the top's ECO, slew and
+hold stages, finish, views, its sign-off and the project checks on the
+mended RTL were not reached.
 
-Candidates for the next top run, none tried yet: more room at the error-log
-RAM's pin side (a wider halo on its right edge, or a partial placement
-blockage over the corridor's stretch below the RAM's pin corner), and a
-clock balance of the partition clock pins on the global routes, since the
-tree's estimate put them 1.7 ps apart and the routes 22.2 ps.
+The trunk's global routes show what the corridor lacks. The partition clock
+trunk is a row of buffers along the corridor (root at x = 322.8 um, the left
+branch at 268.9, 214.9 and 161.0 um, the right at 376.7, 430.7 and 484.6 um).
+The root net's guides to the left branch went up M5 from the corridor to y =
+189.2 um, along M6 over the error-log RAM, and down again (about 60 um more
+wire, 66 um on M5 and 100 um on M6), while its right half stayed in the
+corridor on M6. That is the failure that the floorplan's 4.32 um corridor
+was made against, and it falls on the same stretch below the RAM where the
+detailed route stalled.
+
+Top floorplan: keep-outs below the RAMs, judged at global route
+---------------------------------------------------------------
+
+The partition keeps a 4 um soft blockage in front of each RAM's pin wall;
+the top had none, and its placer filled the corridor below the error-log RAM
+up to the pin wall. The top's floorplan now puts a soft blockage over each
+RAM's corridor stretch and a 4 um strip in front of its pin wall, from the
+partitions' top edge to the RAM's top (``KEEPOUT`` lines of the floorplan
+log: x = 286.6 to 307.4 um for the error-log RAM, 338.2 to 350.6 um for the
+retry queue). The placement, tree and global route of the top were made
+again with it, on the same partition views (19:27 to 20:08):
+
+.. code-block:: text
+
+   corridor cells, 20 um bin from x = 280 um: 13% of its area (329 pins), was 33% (889)
+   partition_clock_root_net guides: y 157.3 to 162.5 um (in the corridor), M6 91 um, M5 21 um
+   STAGE repair corner slow setup_wns 14.4 setup_tns 0.0 hold_wns 39.4
+   STAGE repair corner fast setup_wns 221.0 setup_tns 0.0 hold_wns 6.0
+   STAGE repair clock slow clk partition sinks 4 insertion 189.3 to 204.3 skew 15.1
+   STAGE repair clock slow clk hierarchy insertion 366.7 to 452.5 skew 85.8
+   STAGE repair cells 21986 slvt 1.8% hold_cells 1107 clock_cells 318
+
+The root net no longer leaves the corridor, and the partition clock pins
+lie 15.1 ps apart (22.2 before), with 85.8 ps of skew through the hierarchy
+at SS (93.0 before; limit 100). What is left of the spread is the layers
+that global routing gave the branches: the left branch's last net runs
+168 um on M4, the right's 84 um on M4 and 83 um on M6, so the pins of
+u_channel0 and u_channel1 arrive at 203.8 and 204.3 ps and those of
+u_channel2 and u_channel3 at 189.3 and 198.3 ps. Setup after the
+global-route repair is +14.4 ps against +30.6 before. Whether the
+detailed route now converges is not yet known: it was started on this
+database at 20:10.
+
+Next candidates, not tried: keeping the trunk's nets on one layer pair, or
+balancing the partition clock pins on the global routes, for the 15.1 ps
+that is left.

@@ -621,7 +621,7 @@ not the sign-off command's.
    * - top on the signed-off partition (same make signoff of 9bf95e4)
      - lrb_top
      - 9bf95e4, second clone, empty HOME
-     - placement, tree, global route and repairs (no overflow); detailed route 9563 to 58 violations in passes 0 to 5 (16:15 to 18:34), pass 6 on one core still running at the session's end; ECO, slew and hold stages, finish, views and sign-off not reached
+     - placement, tree, global route and repairs (no overflow); detailed route 9563 to 58 violations in passes 0 to 5 (16:15 to 18:34), pass 6 stalled on one core and stopped at 19:21; ECO, slew and hold stages, finish, views and sign-off not reached
      - +30.6 (flow, global route)
      - 0
      - +10.1 (flow, global route, FF)
@@ -629,6 +629,17 @@ not the sign-off command's.
      - 58 (router, pass 5)
      - 21,560 (729 hold cells, SLVT 1.9%)
      - violations at the error-log RAM's pin corner over partition 1; partition clock pins 22.2 ps apart, hierarchy skew 93.0 ps at SS (global route)
+   * - top with soft keep-outs below and in front of its RAMs, to global route
+     - lrb_top
+     - 9bf95e4 with the keep-outs of the top floorplan (landed with this record), same clone and partition views
+     - placement, tree, global route and repairs (no overflow); detailed route started
+     - +14.4 (flow, global route)
+     - 0
+     - +6.0 (flow, global route, FF)
+     - 0
+     - n/a
+     - 21,986 (1,107 hold cells, SLVT 1.8%)
+     - trunk root net stays in the corridor; partition clock pins 15.1 ps apart, hierarchy skew 85.8 ps at SS
    * - top trial to global route on the partition views of 3fd98a0
      - lrb_top
      - 5110cda flow, first clone, views given on make's command line

@@ -103,4 +103,29 @@ set tap_master TAPCELL_ASAP7_75t_R
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x 1.08 -halo_width_y 1.08
 
+# PIN WALL CHANNELS AND THE CORRIDOR BELOW THE RAMS
+# Global placement leaves free, as in the partition, a 4 um strip in front of
+# each RAM's pin wall, and the corridor between the partitions and each RAM
+# from the RAM's far edge to that strip. In the make signoff of commit
+# 9bf95e4, which had neither, the placer filled the corridor below the
+# error-log RAM up to its pin wall; the partition clock trunk's root net
+# then went 30 um up and over that RAM at global route (partition clock pins
+# 22.2 ps apart), and the detailed route stalled at the RAM's lower pin
+# corner with 58 violations after 5 passes. The blockages are soft, so
+# legalization, the trunk and later buffering may still use them.
+set wall 4.0
+foreach inst [concat $log_ram $queue] {
+  set box [$inst getBBox]
+  set x0 [ord::dbu_to_microns [$box xMin]]
+  set x1 [ord::dbu_to_microns [$box xMax]]
+  set y1 [ord::dbu_to_microns [$box yMax]]
+  if {[$inst getOrient] eq "MY"} {
+    set x1 [expr {$x1 + $wall}]
+  } else {
+    set x0 [expr {$x0 - $wall}]
+  }
+  create_blockage -region [list $x0 $strip_bottom $x1 $y1] -soft
+  puts [format "KEEPOUT %s: soft blockage %.3f %.3f %.3f %.3f um" [$inst getName] $x0 $strip_bottom $x1 $y1]
+}
+
 write_db $::env(RESULT)

@@ -49,11 +49,17 @@ hierarchy, the hand-off set) wait for the top.
 
 The top was built on that partition's views in the same run through its
 global route (setup +30.6 ps, hold +10.1 ps by the flow, no overflow), but
-its detailed route stalled: 58 violations after 5 passes, nearly all at the
-pin corner of the error-log RAM above partition 1, with the later passes on
-one core; the cause is not yet found. At global route the partition clock
-pins lay 22.2 ps apart and the skew through the hierarchy read 93.0 ps at SS
-against the 100 ps limit. The top's layout, its sign-off and the top and
+its detailed route stalled: 58 violations after 5 passes, nearly all in the
+corridor below the error-log RAM at its pin corner, with the later passes on
+one core, and it was stopped. There the partition clock trunk's root net
+had gone up and over that RAM at global route, the partition clock pins lay
+22.2 ps apart and the skew through the hierarchy read 93.0 ps at SS against
+the 100 ps limit. The top's floorplan now keeps placement out of that
+corridor below each RAM and out of a 4 um strip in front of each RAM's pin
+wall, as the partition does (soft blockages). Judged at global route on the
+same views, the trunk then stays in the corridor, the clock pins lie 15.1 ps
+apart and the hierarchy skew reads 85.8 ps; the detailed route with it has
+not yet run through. The top's layout, its sign-off and the top and
 hierarchy figures in the table below are still those of release 1.0.
 `runs/signoff.csv`, which `signoff run --record` writes and the record check
 compares against, holds the partition's figures of this run and the top's
@@ -128,18 +134,20 @@ shared by neighbouring loads (840 to 113).
 
 Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
 
-- The top on the mended RTL: its detailed route stalled at the error-log
-  RAM's pin corner (58 violations after 5 passes, more than 2 h 20 min;
-  release 1.0's whole route took 82 min), and the partition clock pins lay
-  22.2 ps apart on the global routes, with 93.0 ps of skew through the
-  hierarchy at SS against 100 ps. Its layout, sign-off, the project checks,
-  the hand-off set and the release run on the mended RTL are not done
-  ([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)). On this machine
-  a `make signoff` from an empty build folder has taken longer than one
-  working session, so it is carried over through the build folder. The
-  partition's ECO stage still takes the delay cell HB1xp67 as a buffer in
-  its slew repair (setup -69.2 ps at SS on this layout); the repair stage
-  after it makes such cells BUFx3 (+34.1 ps by sign-off).
+- The top on the mended RTL: its detailed route stalled in the corridor
+  below the error-log RAM (58 violations after 5 passes, more than 2 h 20
+  min; release 1.0's whole route took 82 min). The floorplan's keep-outs
+  below and in front of the top's RAMs, judged at global route only, keep
+  the clock trunk in that corridor and bring the partition clock pins to
+  15.1 ps apart (85.8 ps of skew through the hierarchy at SS); whether the
+  detailed route then converges, and the rest of the top's build, its
+  sign-off, the project checks, the hand-off set and the release run on the
+  mended RTL, are not done ([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)).
+  On this machine a `make signoff` from an empty build folder has taken
+  longer than one working session, so it is carried over through the build
+  folder. The partition's ECO stage still takes the delay cell HB1xp67 as a
+  buffer in its slew repair (setup -69.2 ps at SS on this layout); the
+  repair stage after it makes such cells BUFx3 (+34.1 ps by sign-off).
 - The top's IR drop by sign-off: 2.07% on VDD and 2.21% on VSS against the
   top's 1.6% share, at the centres of partitions 2 and 3. The analysis puts
   each partition's power on one point of each M6 supply strap, on the
