@@ -1001,7 +1001,11 @@ the top edge. The plan's 600 x 200 um assumed the 139 um partition.
   either side of the die centre, each 19.44 um from it, pins facing each
   other, with their bottom edge 4.59 um above the partitions (at least 4.32
   um on the 2.16 um grid), so that the partition clock trunk in the first
-  row and the M6 straps beside it pass under them.
+  row and the M6 straps beside it pass under them. Soft placement blockages
+  keep the top's logic out of that corridor below each RAM and out of a 4 um
+  strip in front of each RAM's pin wall, as in the partition, so that the
+  trunk, the RAMs' pin wiring and the nets that pass below the RAMs find
+  their tracks there.
 * Controller pins are on the top edge at exactly the x and layer of the
   matching partition pin, and PHY pins on the bottom edge likewise, so both
   cross the top in straight lines. Controller lines within about 21 um of the
@@ -1021,8 +1025,8 @@ which 9,900 port buffers. The first synthesis gave 9,429 logic cells against
 the plan's 4,100, so we expected the placed top to hold about 19,500, within
 its limit of 28,000 cells.
 
-The final top (run record "One uninterrupted make signoff of commit c3708e3")
-is built on this floorplan and holds 22,002 placed cells, of which 1,225 are
+The final top of release 1.0 (run record "One uninterrupted make signoff of
+commit c3708e3") was built on this floorplan without those blockages and holds 22,002 placed cells, of which 1,225 are
 hold cells and 314 clock tree cells, with an SLVT share of 1.6% and 446,598 um
 of signal wire. Its detailed route ends with no violation, DRC reads 0 over
 258 rules, LVS is clean, and the floorplan check passes.
