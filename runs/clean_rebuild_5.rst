@@ -516,10 +516,29 @@ that global routing gave the branches: the left branch's last net runs
 168 um on M4, the right's 84 um on M4 and 83 um on M6, so the pins of
 u_channel0 and u_channel1 arrive at 203.8 and 204.3 ps and those of
 u_channel2 and u_channel3 at 189.3 and 198.3 ps. Setup after the
-global-route repair is +14.4 ps against +30.6 before. Whether the
-detailed route now converges is not yet known: it was started on this
-database at 20:10.
+global-route repair is +14.4 ps against +30.6 before.
+
+The detailed route on this database (20:10 to 22:32, 8 threads) converged
+with no violation:
+
+.. code-block:: text
+
+   violations after passes 0 to 6: 8717, 2358, 1563, 96, 6, 6, 0
+   STAGE route corner slow setup_wns 33.1 setup_tns 0.0 hold_wns 38.4
+   STAGE route corner fast setup_wns 236.2 setup_tns 0.0 hold_wns -12.8 hold_tns -1362.1
+   STAGE route clock slow clk partition sinks 4 insertion 183.5 to 207.6 skew 24.1
+   STAGE route clock slow clk hierarchy insertion 360.9 to 455.8 skew 94.9
+   STAGE route clock worst sink slew 53.9
+   STAGE route cells 21986 slvt 1.8% hold_cells 1107 clock_cells 318
+
+Hold at FF is left to the ECO and hold stages, as in release 1.0 (-13.5 ps
+there at this point). The partition clock pins came out 24.1 ps apart at SS
+(u_channel0 207.6, u_channel1 200.4, u_channel2 183.5, u_channel3 192.2 ps),
+and the skew through the hierarchy reads 94.9 ps at SS by the flow against
+the 100 ps limit, more than at global route; release 1.0's final layout had
+the pins 9.6 ps apart and 73.1 ps. The ECO, slew and hold stages, finish,
+views and sign-off of the top were not run in this session.
 
 Next candidates, not tried: keeping the trunk's nets on one layer pair, or
-balancing the partition clock pins on the global routes, for the 15.1 ps
-that is left.
+balancing the partition clock pins on the routed wires, for the spread that
+is left (15.1 ps at global route, 24.1 ps after the detailed route).

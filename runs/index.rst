@@ -632,14 +632,14 @@ not the sign-off command's.
    * - top with soft keep-outs below and in front of its RAMs, to global route
      - lrb_top
      - 9bf95e4 with the keep-outs of the top floorplan (landed with this record), same clone and partition views
-     - placement, tree, global route and repairs (no overflow); detailed route started
-     - +14.4 (flow, global route)
+     - placement, tree, global route and repairs (no overflow); detailed route 0 violations after 7 passes (20:10 to 22:32); ECO, slew and hold stages, finish, views and sign-off not run
+     - +33.1 (flow, detailed route; +14.4 at global route)
      - 0
-     - +6.0 (flow, global route, FF)
+     - -12.8 (flow, detailed route, FF, before the hold stages)
      - 0
-     - n/a
+     - 0 (router)
      - 21,986 (1,107 hold cells, SLVT 1.8%)
-     - trunk root net stays in the corridor; partition clock pins 15.1 ps apart, hierarchy skew 85.8 ps at SS
+     - trunk root net stays in the corridor; partition clock pins 15.1 ps apart at global route and 24.1 ps after detailed route, hierarchy skew 94.9 ps at SS by the flow
    * - top trial to global route on the partition views of 3fd98a0
      - lrb_top
      - 5110cda flow, first clone, views given on make's command line

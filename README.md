@@ -58,8 +58,11 @@ the 100 ps limit. The top's floorplan now keeps placement out of that
 corridor below each RAM and out of a 4 um strip in front of each RAM's pin
 wall, as the partition does (soft blockages). Judged at global route on the
 same views, the trunk then stays in the corridor, the clock pins lie 15.1 ps
-apart and the hierarchy skew reads 85.8 ps; the detailed route with it has
-not yet run through. The top's layout, its sign-off and the top and
+apart and the hierarchy skew reads 85.8 ps, and the detailed route with it
+converged to no violation in 7 passes (2 h 22 min). After that route the
+clock pins lie 24.1 ps apart and the hierarchy skew reads 94.9 ps at SS by
+the flow, close to the 100 ps limit; the top's ECO and later stages have not
+run. The top's layout, its sign-off and the top and
 hierarchy figures in the table below are still those of release 1.0.
 `runs/signoff.csv`, which `signoff run --record` writes and the record check
 compares against, holds the partition's figures of this run and the top's
@@ -139,8 +142,10 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
   min; release 1.0's whole route took 82 min). The floorplan's keep-outs
   below and in front of the top's RAMs, judged at global route only, keep
   the clock trunk in that corridor and bring the partition clock pins to
-  15.1 ps apart (85.8 ps of skew through the hierarchy at SS); whether the
-  detailed route then converges, and the rest of the top's build, its
+  15.1 ps apart (85.8 ps of skew through the hierarchy at SS), and the
+  detailed route then converged (0 violations in 7 passes), but left the
+  pins 24.1 ps apart and 94.9 ps of hierarchy skew at SS against 100 ps. The
+  rest of the top's build, its
   sign-off, the project checks, the hand-off set and the release run on the
   mended RTL, are not done ([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)).
   On this machine a `make signoff` from an empty build folder has taken
