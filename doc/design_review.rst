@@ -10,11 +10,13 @@ while the top level was designed. Rows G1 to G5 are a review of the outline
 change that sized the partition from the routed area of the first full pass.
 
 The state column names the run that shows each row's standing. Both levels
-were rebuilt by one uninterrupted ``make signoff`` on the 150.93 um outline
-(run record "One uninterrupted make signoff of commit c3708e3"). "Both whole
+were built from the mended RTL by ``make signoff`` of commit ef785ea on the
+150.93 um outline (run record "Make signoff of the mended RTL"). "Both whole
 runs" are its two sign-off runs, the partition's (SIGNOFF PASS) and the top's
-(SIGNOFF OPEN, only the IR row open). The project's own checks that a state
-names, ``make model`` aside, ran in the same ``make signoff``.
+(SIGNOFF OPEN, with 28 checks passing and only its static IR drop open). The
+project's own checks that a state names, ``make model`` aside, ran in the same
+``make signoff``; the IR spread checks ran again after its top sign-off run,
+whose power report they read.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +79,8 @@ names, ``make model`` aside, ran in the same ``make signoff``.
        top. signoff grid at the top. ``check-bump-sources`` (the top's feed
        points are the bump sites of the integration notes).
      - open: signoff ir of the top reads 2.07% (VDD) and 2.21% (VSS), a tool
-       row in signoff/pending. ``check-ir-spread`` passes at 0.96% and 0.94%.
+       row in signoff/pending. ``check-ir-spread`` passes at 0.95% (VDD) and
+       0.93% (VSS).
        The partition's ir (0.378%), the top's grid and ``check-bump-sources``
        pass.
    * - R5
@@ -91,10 +94,10 @@ names, ``make model`` aside, ran in the same ``make signoff``.
      - ``check-clock-hierarchy`` (insertion and skew to every sink, RAMs
        included). Hold at FF in signoff slack. ``audit-routed`` (cell list).
        Hold-cell counts of the partition routes in the runs table.
-     - passes: ``check-clock-hierarchy`` (73.1 ps of skew at SS), hold at FF
-       +7.0 ps (partition) and +1.8 ps (top), ``audit-routed`` 0 off-list. The
+     - passes: ``check-clock-hierarchy`` (70.6 ps of skew at SS), hold at FF
+       +6.5 ps (partition) and +4.2 ps (top), ``audit-routed`` 0 off-list. The
        partition routes used 2,279 to 3,058 hold cells, over the 2,800 budget
-       on the second and fifth routes, and 2,331 on the 150.93 um outline.
+       on the second and fifth routes, and 1,995 in the final partition.
    * - R6
      - An outline sized to 54% at synthesis (132 um square) routes at 56 to 60%
        once scan, tree, hold and repair cells are added.
@@ -122,7 +125,7 @@ names, ``make model`` aside, ran in the same ``make signoff``.
      - 400 ps each side, leaving 143 ps.
      - ``check-flat-timing`` (flat timing through the hierarchy).
      - passes: ``check-flat-timing`` on joined parasitics, in func and shift
-       at SS and FF (func SS setup +6.4 ps, func FF hold +8.0 ps).
+       at SS and FF (func SS setup +10.7 ps, func FF hold +6.8 ps).
    * - R9
      - The full-rate bounds left out the write pass and the read loop. With
        p = 2 a 62-cycle round trip gives 2.10 Tb/s, and a read slot is held for
@@ -352,8 +355,8 @@ against the requirements.
        ``rty_`` paths. Reset edges are recounted in the specification.
      - signoff timing of the partition (``rst_n`` budgeted with the ``rty_``
        ports). ``check-reset-x``.
-     - passes: the partition's whole run (SIGNOFF PASS, setup +13.7 ps, hold
-       +7.0 ps) and ``check-reset-x``.
+     - passes: the partition's whole run (SIGNOFF PASS, setup +34.1 ps, hold
+       +6.5 ps) and ``check-reset-x``.
    * - G1
      - On the 150.93 um outline the tracker's top edge is 8.45 um from the
        partition's top edge, inside the 8.64 um band the specification gave.
@@ -374,8 +377,8 @@ against the requirements.
      - The top's detailed route (0 violations). signoff routing and signoff
        timing of the top.
      - passes: the top's detailed route has 0 violations, and signoff
-       routing and signoff timing of the top pass (setup +9.9 ps at SS, hold
-       +1.8 ps at FF).
+       routing and signoff timing of the top pass (setup +17.2 ps at SS, hold
+       +4.2 ps at FF).
    * - G3
      - The ``rty_``, ``log_`` and ``cfg_`` budget leaves 143 ps, so 30 ps of
        uncertainty, 30 ps of OCV on the unshared clock and a capture clock
@@ -388,9 +391,9 @@ against the requirements.
      - ``check-flat-timing`` (the ``rty_``, ``log_`` and ``cfg_`` paths timed
        flat).
      - passes: ``check-flat-timing`` on joined parasitics. At SS the
-       ``rty_`` paths read setup +152.0 ps, the ``log_`` paths +308.6 ps and
-       the ``cfg_`` paths +51.9 ps; at FF their hold is +32.7, +53.0 and
-       +97.1 ps.
+       ``rty_`` paths read setup +234.7 ps, the ``log_`` paths +343.3 ps and
+       the ``cfg_`` paths +81.4 ps; at FF their hold is +27.1, +49.5 and
+       +96.5 ps.
    * - G4
      - The outline table paired a 49.9% placed figure from an earlier
        placement with the first full pass's 52.3% routed, which implies
@@ -411,4 +414,4 @@ against the requirements.
        so.
      - ``breakdown-lrb_channel`` (instances by function) and
        ``check-floorplan-routed`` on the routed partition.
-     - passes: 2,331 hold cells, 53.7% routed.
+     - passes: 1,995 hold cells, 53.7% routed.

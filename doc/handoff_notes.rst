@@ -1,17 +1,19 @@
 Sign-off status
 ---------------
 
-The block is not signed off. Both levels were rebuilt by one uninterrupted
-``make signoff`` of commit c3708e3 in a clean clone with an empty HOME, on the
-150.93 um partition (run record "One uninterrupted make signoff of commit
-c3708e3"). The partition ``lrb_channel`` reads SIGNOFF PASS in its whole
-sign-off run, with 29 checks passing and the outline goal met, and in its
-release run. The top ``lrb_top`` reads SIGNOFF OPEN, with 29 checks passing
-and only its static IR drop open, and SIGNOFF FAIL in its release run on that
-row alone, since the release bars accept no open item. The project's own checks pass on both
-layouts: flat timing and the clock through the hierarchy, scan shift through
-every chain, the cell audit, the floorplan check, the breakdown by function,
-the reset check and the checks of this set.
+The block is not signed off. Both levels were built from the mended RTL by
+``make signoff`` of commit ef785ea, in one clone with an empty HOME whose
+build folder carried the stages over several sessions, on the 150.93 um
+partition (run record "Make signoff of the mended RTL"). The partition
+``lrb_channel`` reads SIGNOFF PASS in its whole sign-off run, with 28 checks
+passing and the lock compared, and in its release run. The top ``lrb_top``
+reads SIGNOFF OPEN, with 28 checks passing and only its static IR drop open in
+its whole run; its release run was not made on this layout and would read
+SIGNOFF FAIL on the open IR row, since the release bars accept no open item.
+The project's own checks pass on both layouts: flat timing and the clock
+through the hierarchy, scan shift through every chain, the cell audit, the
+floorplan check, the breakdown by function, the reset check and the checks of
+this set.
 
 These items are open:
 
@@ -19,14 +21,13 @@ These items are open:
   against its 1.6% share, at the centres of partitions 2 and 3. The analysis
   puts each partition's power on one point of each of its M6 supply straps.
   With the same power spread over each partition in 8 x 8 tiles, the grid
-  reads 0.96% and 0.94% (``check-ir-spread``). The item stands in
+  reads 0.95% (VDD) and 0.93% (VSS) (``check-ir-spread``). The item stands in
   ``signoff/pending`` as a limit of the tool.
-* The top's timing margins are thin. Sign-off reads setup +9.9 ps at SS and
-  hold +1.8 ps at FF, and flat timing through the hierarchy reads setup
-  +6.4 ps at SS and hold +8.0 ps at FF in functional mode. The hold stage
-  left the +1.8 ps path (``ctl_pc6_cpl_ready`` into ``u_channel3``) as it
-  was, because a hold cell there would have cut its setup to 19.6 ps, under
-  the stage's 20 ps target.
+* The top's timing margins are thin. Sign-off reads setup +17.2 ps at SS and
+  hold +4.2 ps at FF, and flat timing through the hierarchy reads setup
+  +10.7 ps at SS and hold +6.8 ps at FF in functional mode. The hold stage
+  left the +4.2 ps path (``ctl_pc0_cpl_ready`` into ``u_channel0``) as it
+  was, because no hold cell size kept its 20 ps setup target there.
 * The top's hold stage chooses its cells on an extraction without via
   resistance. On the two earlier layouts probed, via resistance moved the port
   paths' hold by under 0.5 ps.

@@ -10,10 +10,11 @@ chip places 64 copies between its memory controllers and PHYs. Each copy is
 controller port buffers fill a strip 49.95 um deep along the top (controller)
 edge (specification, section Floorplan).
 
-The block is not signed off (section `Open items`_). Both levels were rebuilt
-by one uninterrupted ``make signoff`` in a clean clone on the 150.93 um
-partition, and the figures of both levels and through the hierarchy are from
-that run (run record "One uninterrupted make signoff of commit c3708e3").
+The block is not signed off (section `Open items`_). The figures of both
+levels and through the hierarchy are from the layouts that ``make signoff``
+of commit ef785ea builds from the mended RTL, made in one clone whose build
+folder carried the stages over several sessions (run record "Make signoff
+of the mended RTL").
 Figures that rest on the RAMs' abstract views are marked as estimates. The kit
 gives the RAMs a typical view only, which every corner loads, with their arcs
 derated by 10%, and the IR analysis takes each RAM at the power that the
@@ -160,49 +161,49 @@ every sink, RAMs included, and at most 100 ps skew.
      - final layouts
    * - top trunk to each partition pin, at SS (top alone)
      - 250 ps
-     - 206.2 to 215.8 ps
+     - 198.4 to 209.8 ps
    * - partition, pin to every sink, at SS (partition alone)
      - 300 ps
-     - 220.3 to 290.7 ps
+     - 218.0 to 283.3 ps
    * - spare
      - 50 ps
      -
    * - insertion through the hierarchy at SS
      - 600 ps
-     - 381.1 to 454.2 ps
+     - 370.9 to 441.5 ps
    * - insertion through the hierarchy at FF
      - 600 ps
-     - 242.5 to 318.9 ps
+     - 237.8 to 308.0 ps
    * - insertion through the hierarchy at TT
      - 600 ps
-     - 301.9 to 362.0 ps
+     - 292.9 to 351.2 ps
    * - skew through the hierarchy at SS, FF and TT
      - 100 ps
-     - 73.1, 76.4 and 60.1 ps
+     - 70.6, 70.2 and 58.3 ps
 
-The measured figures are from the final layouts (run record "Make signoff on
-the 150.93 um partition, and flat timing on joined parasitics"). The first
+The measured figures are from the final layouts (run record "Make signoff
+of the mended RTL"). The first
 two rows are read on each level by itself, so they do not add up to the
 figures through the hierarchy. Those come from ``check-clock-hierarchy``,
 which reads the block flat from one SPEF in which each net that crosses a
 partition pin is one network. All include the RAM clock pins, whose load
 comes from the typical-only view, so they are estimates. On the top alone at
-SS, the clock reaches the top's own flops at 434.1 to 457.7 ps and its two
-RAMs at 449.9 to 455.0 ps. ``ring_clk`` reaches the ring node with 65.1 ps of
-skew at SS.
+SS, the clock reaches the top's own flops at 432.4 to 447.8 ps and its two
+RAMs at 436.5 to 444.5 ps. ``ring_clk`` reaches the ring node with 63.8 ps of
+skew at SS through ``check-clock-hierarchy``.
 
 Port latency and balance
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets (380 ps outside the block for the controller, 425 ps for the
 PHY and 5.0 ns for the ring) count from the mean clock arrival at the block's
-registers at each corner. In the partition that mean is 219.4 ps from its
-``clk`` pin at SS, 144.6 ps at FF and 170.5 ps at TT. The constraints take
+registers at each corner. In the partition that mean is 219.1 ps from its
+``clk`` pin at SS, 145.0 ps at FF and 170.7 ps at TT. The constraints take
 the register nearest the mean as their reference (``at_mean_arrival``), and
 sign-off holds the registers on port paths within 5% of the period of it,
 47 ps on ``clk`` and 500 ps on ``ring_clk``. In the sign-off runs of the
-final layouts they lie within 31.8 ps in the partition, and within 5.3 ps on
-``clk`` and 49.0 ps on ``ring_clk`` at the top. So the budgets hold as
+final layouts they lie within 27.6 ps in the partition, and within 7.1 ps on
+``clk`` and 45.6 ps on ``ring_clk`` at the top. So the budgets hold as
 written only when the controller's and the PHY's interface registers are
 clocked at the same time as the block's port registers.
 
@@ -338,7 +339,7 @@ analysis run again with its own sites.
      - 2.07% (VDD) and 2.21% (VSS), open as a tool limit
    * - top, partition power spread (``check-ir-spread``)
      - 1.6%
-     - 0.96% (VDD) and 0.94% (VSS)
+     - 0.95% (VDD) and 0.93% (VSS)
 
 The sign-off analysis at the top takes each partition as one block and puts
 its power on one point of each M6 supply strap, on the partition's centre
@@ -347,7 +348,7 @@ partition, worst at the centres of partitions 2 and 3. ``make
 check-ir-spread`` solves the top's grid with each partition's power laid over
 8 x 8 tiles by its own instance power map, and holds that to the 1.6% share
 (run record "Static IR drop of the top"). The figures are from the run record
-"One uninterrupted make signoff of commit c3708e3". All three take the RAMs at
+"Make signoff of the mended RTL". All three take the RAMs at
 the specification's powers, 17.2 mW per partition and 3.5 mW at the top, so
 they are estimates.
 
@@ -624,32 +625,32 @@ on them.
 Open items
 ----------
 
-The partition reads SIGNOFF PASS in its whole sign-off run, with 29 checks
-passing and the outline goal met, and in its release run. The top reads
-SIGNOFF OPEN, with 29 checks passing and only its static IR drop open, and
-SIGNOFF FAIL in its release run on that row alone (the release bars accept no
-open item). Its detailed route has no violation, DRC reports no violation of its 258 rules,
-and LVS is clean. The project's own checks pass on both final layouts: scan
-shift through every chain, the cell audit (0 off-list cells), the floorplan
-check, the breakdown by function, the reset check, flat timing and the clock
-through the hierarchy, ``check-ir-spread`` and the checks of the hand-off set.
-All of these are from the run record "One uninterrupted make signoff of commit
-c3708e3". Timing crosses the typical-only RAM views, so it is an estimate.
+The partition reads SIGNOFF PASS in its whole sign-off run, with 28 checks
+passing and the lock compared, and in its release run, 29 passing. The top
+reads SIGNOFF OPEN, with 28 checks passing and only its static IR drop open in
+its whole run; its release run was not made on this layout and would read
+SIGNOFF FAIL on the open IR row, since the release bars accept no open item.
+Its detailed route has no violation, DRC reads no violation on the 273 windows
+that it ran on, and LVS is clean. The project's own checks pass on both final
+layouts: scan shift through every chain, the cell audit (0 off-list cells),
+the floorplan check, the breakdown by function, the reset check, flat timing
+and the clock through the hierarchy, ``check-ir-spread`` and the checks of the
+hand-off set. All of these are from the run record "Make signoff of the mended
+RTL". Timing crosses the typical-only RAM views, so it is an estimate.
 
 * The top's IR drop by sign-off is 2.07% on VDD and 2.21% on VSS against its
   1.6% share, at the centres of partitions 2 and 3. The analysis puts each
   partition's power on one point of each M6 supply strap, and the same grid
-  with that power spread over the partition reads 0.96% and 0.94%
+  with that power spread over the partition reads 0.95% (VDD) and 0.93% (VSS)
   (``check-ir-spread``). The item stays open in ``signoff/pending`` as a
   limit of the tool.
-* Timing margins at the top are thin. Sign-off reads setup +9.9 ps at SS
-  (``phy_pc1_ack_seq[4]`` into ``u_channel0``) and hold +1.8 ps at FF
-  (``ctl_pc6_cpl_ready`` into pin ``ctl_pc0_cpl_ready`` of ``u_channel3``).
-  The hold stage left that path as it was, because a hold cell there would
-  have cut its setup to 19.6 ps, under the stage's 20 ps target. Flat timing
-  through the hierarchy reads setup +6.4 ps at SS and hold +8.0 ps at FF in
-  functional mode. The partition's own sign-off reads setup +13.7 ps and
-  hold +7.0 ps.
+* Timing margins at the top are thin. Sign-off reads setup +17.2 ps at SS
+  (``phy_pc3_rx_valid`` into ``u_channel1``) and hold +4.2 ps at FF
+  (``ctl_pc0_cpl_ready`` into ``u_channel0``). The hold stage left that path
+  as it was, because no hold cell size kept its 20 ps setup target there.
+  Flat timing through the hierarchy reads setup +10.7 ps at SS and hold
+  +6.8 ps at FF in functional mode. The partition's own sign-off reads setup
+  +34.1 ps and hold +6.5 ps.
 * The top's hold stage chooses its cells on an extraction without via
   resistance, and only its closing report counts the kit's via resistances.
   On the two layouts probed, both tops on the earlier 153.36 um partition,

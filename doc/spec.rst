@@ -1025,11 +1025,14 @@ which 9,900 port buffers. The first synthesis gave 9,429 logic cells against
 the plan's 4,100, so we expected the placed top to hold about 19,500, within
 its limit of 28,000 cells.
 
-The final top of release 1.0 (run record "One uninterrupted make signoff of
-commit c3708e3") was built on this floorplan without those blockages and holds 22,002 placed cells, of which 1,225 are
-hold cells and 314 clock tree cells, with an SLVT share of 1.6% and 446,598 um
-of signal wire. Its detailed route ends with no violation, DRC reads 0 over
-258 rules, LVS is clean, and the floorplan check passes.
+The final top of the mended RTL (run record "Make signoff of the mended
+RTL", section "Top: ECO, slew and hold stages, finish and sign-off") was
+built on this floorplan with those blockages and holds 22,247 placed cells,
+of which 1,367 are hold cells and 318 clock tree cells, with an SLVT share of
+1.4% and 443,031 um of signal wire. Its detailed route ends with no
+violation, DRC reads no violation on the 273 windows that it ran on, LVS is clean, and the floorplan check
+passes. Release 1.0's final top, built without the blockages, held 22,002
+cells.
 
 Power grid and IR drop
 ----------------------
@@ -1064,7 +1067,7 @@ The limit of 2% static IR drop per rail is shared between the levels, since
 their drops add: 0.4% in the partition and 1.6% at the top. The plan's estimate
 of about 190 mW in 572 x 190 um (1.75 W/mm2) put the top's drop at 1.4 to 1.9%
 with 50 um bumps, hence the 1.6% share and the 45 um pitch. The final block
-draws 439.3 mW by sign-off, with each partition counted at 104.7 mW, which is
+draws 438.7 mW by sign-off, with each partition counted at 104.6 mW, which is
 3.3 W/mm2 over the 645.57 x 207.36 um die. The partition's short path from its
 M6 pins to its cells was expected to need about 0.3%. Each RAM is taken at the
 power in the memories table.
@@ -1075,8 +1078,8 @@ the 64x28 RAM's supply bars and at most 0.32% at the standard cells. The RAM
 figure is over the 0.4% share with four times the table's RAM power, and the
 sign-off run at the table's powers decides.
 
-The final layouts read the drops below (run record "Make signoff on the
-150.93 um partition, and flat timing on joined parasitics"). They take the
+The final layouts of the mended RTL read the drops below (run record "Make
+signoff of the mended RTL"). They take the
 RAMs at the table's powers, so they are estimates.
 
 .. list-table::
@@ -1094,7 +1097,7 @@ RAMs at the table's powers, so they are estimates.
      - 2.07% (VDD), 2.21% (VSS), open as a limit of the tool
    * - top, partition power spread (``check-ir-spread``)
      - 1.6%
-     - 0.96% (VDD), 0.94% (VSS)
+     - 0.95% (VDD), 0.93% (VSS)
 
 The top's sign-off analysis takes each partition as one block and puts its
 power on one point of each of the partition's M6 supply straps, on the
@@ -1146,10 +1149,11 @@ stage to one subtree and nothing else. In the ECO a flop more than 20 um from
 its driver, or on a net that also drives buffers, moves to the nearest leaf
 net of its own gated or free tree that clocks registers.
 
-The final layouts give the arrivals below (run record "Make signoff on the
-150.93 um partition, and flat timing on joined parasitics"). The rows of a
-level alone are read on that level's own layout, the top's with the
-partition's timing views. The rows through the hierarchy are from
+The final layouts of the mended RTL give the arrivals below (run record
+"Make signoff of the mended RTL", sections "Partition finish, views and
+sign-off" and "Top: ECO, slew and hold stages, finish and sign-off"). The
+rows of a level alone are the flow's closing reports, read on that level's
+own layout, the top's with the partition's timing views. The rows through the hierarchy are from
 ``check-clock-hierarchy``, which reads the whole block flat from one SPEF in
 which each net that crosses a partition pin is one network. The sessions
 differ, so the rows of the two levels do not add up to the flat ones. The
@@ -1164,46 +1168,46 @@ figures rest on the abstract RAM views, so they are estimates.
      - FF
      - TT
    * - partition alone, flops, from its ``clk`` pin
-     - 223.3 to 290.7
-     - 146.4 to 198.0
+     - 226.2 to 283.3
+     - 148.9 to 183.7
      -
    * - partition alone, RAM clock pins (14 RAMs)
-     - 220.3 to 265.1
+     - 218.0 to 277.3
      -
      -
    * - partition alone, mean latency of its registers
-     - 219.4
-     - 144.6
-     - 170.5
+     - 219.1
+     - 145.0
+     - 170.7
    * - top alone, partition ``clk`` pins, from the top's ``clk`` pin
-     - 206.2 to 215.8
-     - 143.6 to 149.9
+     - 198.4 to 209.8
+     - 130.7 to 146.8
      -
    * - top alone, top flops
-     - 434.1 to 457.7
+     - 432.4 to 447.8
      -
      -
    * - top alone, top RAM clock pins (2 RAMs)
-     - 449.9 to 455.0
+     - 436.5 to 444.5
      -
      -
    * - flat, every sink through the hierarchy
-     - 381.1 to 454.2
-     - 242.5 to 318.9
-     - 301.9 to 362.0
+     - 370.9 to 441.5
+     - 237.8 to 308.0
+     - 292.9 to 351.2
    * - flat, skew through the hierarchy
-     - 73.1
-     - 76.4
-     - 60.1
+     - 70.6
+     - 70.2
+     - 58.3
 
-At SS the trunk takes at most 215.8 ps of its 250 ps and the partition at
-most 290.7 ps of its 300 ps. Through the hierarchy every sink is within the
+At SS the trunk takes at most 209.8 ps of its 250 ps and the partition at
+most 283.3 ps of its 300 ps. Through the hierarchy every sink is within the
 600 ps insertion and the 100 ps skew at each corner. The slew at the pins of
-the clock tree is at most 17.3 ps in the partition and 51.7 ps at the top at
+the clock tree is at most 16.4 ps in the partition and 45.7 ps at the top at
 TT, against the limit of 60 ps.
 
 ``ring_clk`` (10 ns) is asynchronous to ``clk`` and reaches only the ring node
-at the top, with 65.1 ps of skew at SS on the final layout. The only crossings
+at the top, with 63.8 ps of skew at SS on the final layout. The only crossings
 are the handshake and the two reset-status levels, each through ``lrb_sync``.
 In ``shift`` both clocks run at 10 ns.
 

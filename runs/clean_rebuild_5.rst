@@ -542,3 +542,130 @@ views and sign-off of the top were not run in this session.
 Next candidates, not tried: keeping the trunk's nets on one layer pair, or
 balancing the partition clock pins on the routed wires, for the spread that
 is left (15.1 ps at global route, 24.1 ps after the detailed route).
+
+Top: ECO, slew and hold stages, finish and sign-off
+---------------------------------------------------
+
+In the next session ``make signoff`` was started again in the second clone,
+brought to commit ef785ea (documents, ``runs/`` and the top floorplan, whose
+content the clone's build already held), with the same empty HOME, at 02:00.
+Every partition stage, and the top's stages through the detailed route, were
+up to date by digest; the run began at the top's ECO stage.
+
+.. code-block:: text
+
+   02:00  make signoff; phase 1 nothing to do; phase 2: the top's ECO stage
+   03:47  ECO routed on the first try (1,895 nets); clock-pin slew stage,
+          nothing to move, 03:49; hold stage 03:49 to 05:08 (1 hold cell)
+   05:08  finish (fill, GDS) 05:08 to 05:11; views 05:12 to 05:16
+   05:16  phase 3: the checks (make -j2); the top's whole sign-off run with
+          --record, 8 cores, in place of the phase's own run
+   06:54  the top's whole run: SIGNOFF OPEN, 28 passed with the lock compared and only the static IR drop open
+
+The ECO stage's clock balance swaps only the Vt flavour of clock buffers on
+the routed wires. The partition clock pins came in 24.1 ps apart after the
+detailed route; with the leaf buffers of ``u_channel1`` (L), ``u_channel2``
+and ``u_channel3`` (R) made slower they lie 11.4 ps apart, and the skew
+through the hierarchy by the flow falls from 94.9 to 82.2 ps at SS:
+
+.. code-block:: text
+
+   BALANCE pins before: u_channel0/clk 207.6 u_channel1/clk 200.4 u_channel2/clk 183.5 u_channel3/clk 192.2
+   BALANCE pins after: u_channel0/clk 207.5 u_channel1/clk 207.6 u_channel2/clk 198.5 u_channel3/clk 209.9
+   BALANCE after: registers 432.4 to 447.9, partitions inside 375.9 to 458.1, through the hierarchy 82.2 ps at slow
+   STAGE eco corner slow setup_wns 10.3 setup_tns 0.0 hold_wns 40.6 hold_tns 0.0
+   STAGE eco corner fast setup_wns 250.0 setup_tns 0.0 hold_wns 3.2 hold_tns 0.0
+   STAGE eco cells 22245 slvt 1.4% hold_cells 1366 clock_cells 318
+   SLEW routed: 2191 clock pins, worst 45.7 ps at TT, 0 over 60 ps
+   SLEW HOLD endpoints to mend: 2
+   SLEW HOLD u_channel0/ctl_pc0_cpl_ready: hold 4.2 ps, setup 50.6 ps; no hold cell size keeps 20 ps of setup
+   SLEW HOLD cells added: 1
+   STAGE eco_slew_hold corner slow setup_wns 13.9 setup_tns 0.0 hold_wns 40.7 hold_tns 0.0
+   STAGE eco_slew_hold corner fast setup_wns 250.4 setup_tns 0.0 hold_wns 6.2 hold_tns 0.0
+   STAGE eco_slew_hold cells 22247 slvt 1.4% hold_cells 1367 clock_cells 318
+
+The partition's sign-off run in the side branch of phase 2 stopped at once
+with ``SIGNOFF ERROR: another run is using build/signoff/lrb_channel``. A
+dry run, ``make -n signoff``, made two minutes earlier to list the steps,
+had started that run: make executes a recipe line that names ``$(MAKE)``
+even under ``-n``, and the script it called runs the sign-off command
+directly. That run, the same command on the same files, ended SIGNOFF PASS
+with the figures of the partition's runs above, and the dry run's script was
+stopped before it reached any other step. So the ``make signoff`` itself
+lists ``signoff:lrb_channel`` as a miss. Its phase 3 run of the top was
+stopped at once and replaced by the same whole run with ``--record``, since
+the record check would have compared the top with release 1.0's figures;
+that made the side branch's IR spread checks read no power report, so they
+were made again after the run's power check (below).
+
+Sign-off of the top, whole run with ``--record`` (8 cores):
+
+.. code-block:: text
+
+   SIGNOFF OPEN lrb_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   OPEN  ir    fail drop/VDD: 2.0699 % (at most 1.6), 14.5 mV at u_channel2 (403.785, 82.884)
+               fail drop/VSS: 2.2104 % (at most 1.6), 15.5 mV at u_channel3 (565.785, 82.5)
+   PASS  drc   3 of 3 items; the deck ran on 273 of the die's 1365 windows
+   N/A   record  17 figures were written to runs/signoff.csv, not compared
+   figures: setup_slack_ns 0.017159, hold_slack_ns 0.004247, placed_cells 22247,
+            wire_length_um 443031, power_mw 438.74, lines 99.5%, branches 99.5%,
+            mutants 93.3% (control 95.0%), clock_slew_ps 45.7,
+            port skew clk 7.1 ps (FF), ring_clk 45.6 ps (SS)
+
+Worst paths: setup +17.2 ps at SS from ``phy_pc3_rx_valid`` into
+``u_channel1``, hold +4.2 ps at FF from ``ctl_pc0_cpl_ready`` into
+``u_channel0``, the endpoint that the hold stage left as it was because no
+hold cell kept 20 ps of setup there (``runs/lrb_top_route_paths.txt``). The
+IR row reads as on release 1.0's top, whose grid and partition power points
+are the same.
+
+The project's checks on both levels (phase 3, and the IR spread checks made
+again by hand):
+
+.. code-block:: text
+
+   CELL AUDIT PASS: lrb_channel 46,650 standard cells, SLVT 2.2%, off-list 0;
+                    lrb_top 22,247, SLVT 1.4%, off-list 0
+   FLOORPLAN CHECK PASS (0 failed), both levels
+   BREAKDOWN PASS; its bad case fails as it must
+   SCAN SHIFT PASS lrb_channel: 8 of 8 chains; lrb_top: 35 of 35 chains
+   FLAT func slow setup_wns 10.7 hold_wns 32.7; func fast setup_wns 223.8 hold_wns 6.8
+   FLAT shift slow hold_wns 32.7; shift fast hold_wns 6.8; FLAT TIMING PASS
+   CLOCK func slow clk insertion 370.9 to 441.5 skew 70.6
+   CLOCK func fast clk insertion 237.8 to 308.0 skew 70.2
+   CLOCK func typical clk insertion 292.9 to 351.2 skew 58.3
+   CLOCK HIERARCHY PASS
+   IR SPREAD PASS: 0.95% against 1.60% (VDD 6.68 mV, 0.95%; VSS 6.54 mV, 0.93%)
+   IR SPREAD FAIL: 168.54% against 1.60% (the bad case, one bump site a rail), as it must
+
+The skew through the hierarchy reads 70.6 ps at SS by the check, which reads
+the block flat from one SPEF, against 82.2 ps by the flow's estimate at the
+top, which adds each partition's internal spread to its pin's arrival.
+
+The hand-off set passed (``HANDOFF PASS: 34 files``), and so did the bad
+cases of the hand-off, port latency, flat timing, scan shift, floorplan,
+breakdown and bump-source checks. The ``make signoff`` ended at 06:56:
+
+.. code-block:: text
+
+   MAKE SIGNOFF FAIL: signoff:lrb_channel check-clock-hierarchy-bad signoff:lrb_top check-ir-spread check-ir-spread-bad
+
+The two sign-off steps and the IR spread checks are the collision and the
+replacement told above; their runs and checks made outside the make pass or,
+for the top, read SIGNOFF OPEN on the IR row alone. ``check-clock-hierarchy-bad``
+failed for a reason of its own: its bad input adds 150 ps of source latency
+so that the latest sinks pass 600 ps, and on this layout they reach 441.5 ps
+at SS without it, so 591.5 ps with it, and the check rightly found no
+insertion miss there (it did report the input's slew miss). The bad input
+now adds 200 ps (``tests/cases/clock_hierarchy_late.sdc``), and the bad case
+was run again on this layout (07:03):
+
+.. code-block:: text
+
+   CLOCK func slow MISS: clk insertion 641.5 ps at u_channel3/u_pc0.u_wr_path/input_data[186]$_SDFF_PN0_/CLK, 23215 sinks over 600 ps
+   CLOCK func slow MISS: 4303 clk tree pins over the clock-path max transition of 20 ps
+   CLOCK HIERARCHY FAIL
+   the clock check fails on late insertion and on clock-tree slew, as it must
+
+Not done on this layout: the top's release run (it would read SIGNOFF FAIL
+on the open IR row, as release 1.0's did).

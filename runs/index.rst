@@ -640,6 +640,17 @@ not the sign-off command's.
      - 0 (router)
      - 21,986 (1,107 hold cells, SLVT 1.8%)
      - trunk root net stays in the corridor; partition clock pins 15.1 ps apart at global route and 24.1 ps after detailed route, hierarchy skew 94.9 ps at SS by the flow
+   * - top ECO, slew and hold stages, finish, views and sign-off (make signoff of ef785ea, second clone)
+     - lrb_top
+     - ef785ea (stages through detailed route up to date by digest from the row above), empty HOME
+     - ECO with clock balance (partition clock pins 24.1 to 11.4 ps apart), routed on the first try; slew stage nothing to move; hold stage 1 cell; finish, views; whole run with --record: SIGNOFF OPEN, 28 passed, open: ir (tool limit); project checks pass; release run not made
+     - +17.2 (sign-off; +13.9 flow)
+     - 0
+     - +4.2 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 22,247 (1,367 hold cells, SLVT 1.4%)
+     - hierarchy skew 70.6 ps at SS (check-clock-hierarchy); flat func SS setup +10.7, FF hold +6.8 ps; IR 2.07/2.21% (open), 0.95/0.93% spread; port skew clk 7.1, ring_clk 45.6 ps
    * - top trial to global route on the partition views of 3fd98a0
      - lrb_top
      - 5110cda flow, first clone, views given on make's command line

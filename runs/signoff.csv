@@ -19,16 +19,16 @@ lrb_top,bench_cycles,8129
 lrb_top,bench_read_latency_cycles,5
 lrb_top,bench_read_tbps,2.1718
 lrb_top,bench_write_tbps,2.1718
-lrb_top,cell_area_um2,2770.8
-lrb_top,core_area_um2,133856
-lrb_top,die_area_um2,135713
+lrb_top,cell_area_um2,2811.55
+lrb_top,core_area_um2,132028
+lrb_top,die_area_um2,133865
 lrb_top,excepted_endpoints,484
 lrb_top,exceptions,16
-lrb_top,hold_slack_ns,0.00527
+lrb_top,hold_slack_ns,0.004247
 lrb_top,max_delays_ns,10.943
 lrb_top,period_ns,0.943
-lrb_top,power_mw,439.434
-lrb_top,setup_slack_ns,0.016754
-lrb_top,synth_cells,9429
+lrb_top,power_mw,438.74
+lrb_top,setup_slack_ns,0.017159
+lrb_top,synth_cells,9518
 lrb_top,timed_endpoints,29508
-lrb_top,wire_length_um,441672
+lrb_top,wire_length_um,443031

@@ -9,7 +9,7 @@ returns completions in request order. It is built in SystemVerilog for ASAP7
 at 1.06 GHz (943 ps) as four hardened `lrb_channel` partitions under
 `lrb_top`.
 
-![routed top of release 1.0: four partitions along the PHY edge, the top's logic and RAMs in the strip above](runs/lrb_top_route.png)
+![routed top on the mended RTL: four partitions along the PHY edge, the top's logic and RAMs in the strip above](runs/lrb_top_route.png)
 
 The RTL was mended at commit 5f3a469. A write timeout of 1 no longer stops a
 pseudo-channel's writes (a replay now clears the write timer at the edge
@@ -19,102 +19,63 @@ the reset (the ring node raises no request at byte 11 while it sees the core
 in reset). Bench runs `write_timeout_one` and `reset_sweep_ring` fail on the
 RTL of release 1.0 and pass on the mended RTL.
 
-**On the mended RTL the partition is signed off; the top is not yet.** The
-partition was built again from its floorplan on a power grid that keeps
-cells out of every row stretch that no via stack reaches (release 1.0 left
-the row below each macro fed along up to 35 um of M2 rail on one side, and an
-earlier layout of the mended RTL read 0.524% of IR drop there against the
-0.4% limit). On the layout of the `make signoff` of commit 9bf95e4
-([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)), its whole
-`signoff run` reads SIGNOFF PASS, 28 passed with the lock compared, and its
-release run SIGNOFF PASS, 29 passed:
+**On the mended RTL the partition is signed off; the top passes every
+sign-off check but its IR row, which stays open as a limit of the tool, so
+the block as a whole is not signed off.** The figures below are of the
+layouts that `make signoff` of commit ef785ea builds, made in one clone with
+an empty HOME whose build folder carried the stages over several working
+sessions; when that `make signoff` ran, every stage's inputs matched the
+digests of the stage's result
+([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)). The partition was
+built again from its floorplan on a power grid that keeps cells out of every
+row stretch that no via stack reaches. The top's floorplan keeps placement
+out of the corridor below each of its RAMs and out of a 4 um strip in front
+of each RAM's pin wall, since without them the partition clock trunk left
+that corridor and the top's detailed route stalled there.
 
-| partition on the mended RTL | limit | measured |
-|---|---|---|
-| setup at SS, 943 ps | met | +34.1 ps |
-| hold at FF | met | +6.5 ps |
-| IR drop | 0.4% | 0.378% (2.65 mV) |
-| port skew | 47 ps | 27.6 ps |
-| clock-pin slew | 60 ps | 16.4 ps |
-| coverage | 90% | 100% lines, 100% branches |
-| mutants | 85% and 70% | 96.7% and 100% |
-| cells, utilization | 54% | 46,650 standard cells, 53.7% |
-| DRC, LVS | clean | 0, clean |
-| power | | 104.6 mW |
+The partition's whole `signoff run` reads SIGNOFF PASS, 28 passed with the
+lock compared, and its release run SIGNOFF PASS, 29 passed. The top's whole
+run (with `--record`) reads SIGNOFF OPEN, 28 passed with the lock compared
+and only the static IR drop open; its release run was not made on this
+layout. `runs/signoff.csv`, which `signoff run --record` writes and the
+record check compares against, holds both levels' figures of these runs.
 
-Of the project's own checks, the reset check and scan shift through the
-partition's 8 chains passed on this layout; the checks that read both levels
-(the cell audit, the floorplan check, flat timing, the clock through the
-hierarchy, the hand-off set) wait for the top.
-
-The top was built on that partition's views in the same run through its
-global route (setup +30.6 ps, hold +10.1 ps by the flow, no overflow), but
-its detailed route stalled: 58 violations after 5 passes, nearly all in the
-corridor below the error-log RAM at its pin corner, with the later passes on
-one core, and it was stopped. There the partition clock trunk's root net
-had gone up and over that RAM at global route, the partition clock pins lay
-22.2 ps apart and the skew through the hierarchy read 93.0 ps at SS against
-the 100 ps limit. The top's floorplan now keeps placement out of that
-corridor below each RAM and out of a 4 um strip in front of each RAM's pin
-wall, as the partition does (soft blockages). Judged at global route on the
-same views, the trunk then stays in the corridor, the clock pins lie 15.1 ps
-apart and the hierarchy skew reads 85.8 ps, and the detailed route with it
-converged to no violation in 7 passes (2 h 22 min). After that route the
-clock pins lie 24.1 ps apart and the hierarchy skew reads 94.9 ps at SS by
-the flow, close to the 100 ps limit; the top's ECO and later stages have not
-run. The top's layout, its sign-off and the top and
-hierarchy figures in the table below are still those of release 1.0.
-`runs/signoff.csv`, which `signoff run --record` writes and the record check
-compares against, holds the partition's figures of this run and the top's
-of release 1.0.
-
-The table gives release 1.0 (commit c3708e3), whose RTL has both faults.
-There the partition `lrb_channel` was signed off: on its 150.93 um outline
-(22,780 um2, 53.7% routed utilization against the 54% target) its whole
-`signoff run` read SIGNOFF PASS with the outline goal met, and so did its
-release run. The top `lrb_top` was **not signed off**: its whole run read
-SIGNOFF OPEN with 29 checks passing and one open, the static IR drop, which
-stands in `signoff/pending` as a limit of the tool (the analysis puts each
-partition's power on one point of each supply strap and reads 2.07% on VDD
-and 2.21% on VSS against the top's 1.6% share; the same grid with that power
-spread over each partition reads 0.96%, `check-ir-spread`). Every project
-check passed on both layouts. Paths through the RAMs and the RAMs' power
-rest on the kit's typical-only abstract views and are estimates.
-
-Those figures are from one uninterrupted `make signoff` of commit c3708e3 in
-a clean clone with an empty HOME, which ended MAKE SIGNOFF PASS in 6 h 22 min
-([runs/clean_rebuild_4.rst](runs/clean_rebuild_4.rst),
-[runs/index.rst](runs/index.rst)). The release runs of both levels were made
-on that run's files.
-
-| target | limit | measured in release 1.0 | run (in the make signoff of c3708e3, runs/clean_rebuild_4.rst) |
+| target | limit | measured on the mended RTL | run (make signoff of ef785ea, runs/clean_rebuild_5.rst) |
 |---|---|---|---|
 | write throughput per block | 2.17 Tb/s | 2.1718 Tb/s | bench run test=workload, every whole run |
 | read throughput per block | 2.17 Tb/s | 2.1718 Tb/s | bench run test=workload |
 | read latency, error-free | 7 cycles | 5 cycles | bench run test=latency |
-| bench, both levels | every run passes | 11 of 11 runs at each level, and the partition-only reset run | whole runs |
+| bench, both levels | every run passes | every run at each level, and the partition-only reset run | whole runs |
 | coverage | 90% lines and branches | 100% / 100% (partition), 99.5% / 99.5% (top) | whole runs |
 | mutants | 85% and 70% | 96.7% / 100% (partition), 93.3% / 95% (top) | whole runs |
-| setup at SS, 943 ps | met | +13.7 ps (partition), +9.9 ps (top) | whole runs |
-| hold at FF | met | +7.0 ps (partition), +1.8 ps (top) | whole runs |
-| flat timing, both levels, func and shift at SS and FF | met | func SS setup +6.4 ps, func FF hold +8.0 ps; shift passes | `check-flat-timing` |
-| insertion through the hierarchy | 600 ps | 381.1 to 454.2 ps at SS | `check-clock-hierarchy` |
-| skew through the hierarchy | 100 ps | 73.1 ps at SS, 76.4 ps at FF, 60.1 ps at TT | `check-clock-hierarchy` |
-| port skew | 47 ps | 31.8 ps (partition), 5.3 ps (top) | whole runs |
-| clock-pin slew at TT | 60 ps | 17.3 ps (partition), 51.7 ps (top) | whole runs |
+| setup at SS, 943 ps | met | +34.1 ps (partition), +17.2 ps (top) | whole runs |
+| hold at FF | met | +6.5 ps (partition), +4.2 ps (top) | whole runs |
+| flat timing, both levels, func and shift at SS and FF | met | func SS setup +10.7 ps, func FF hold +6.8 ps; shift passes | `check-flat-timing` |
+| insertion through the hierarchy | 600 ps | 370.9 to 441.5 ps at SS | `check-clock-hierarchy` |
+| skew through the hierarchy | 100 ps | 70.6 ps at SS, 70.2 ps at FF, 58.3 ps at TT | `check-clock-hierarchy` |
+| port skew | 47 ps | 27.6 ps (partition); top 7.1 ps on `clk`, 45.6 ps on `ring_clk` against its 500 ps | whole runs |
+| clock-pin slew at TT | 60 ps | 16.4 ps (partition), 45.7 ps (top) | whole runs |
 | slew, capacitance, fanout | Liberty's and the SDC's | met (partition, top) | whole runs |
-| IR drop | 0.4% partition, 1.6% top | 0.378% partition; top 2.07% / 2.21% by sign-off (open, tool limit), 0.96% / 0.94% with partition power spread | whole runs, `check-ir-spread` |
-| DRC | no new rule | 0 (partition: 52 windows; top: 258 rules on 273 windows) | whole runs |
+| IR drop | 0.4% partition, 1.6% top | 0.378% partition; top 2.07% / 2.21% by sign-off (open, tool limit), 0.95% / 0.93% with partition power spread | whole runs, `check-ir-spread` |
+| DRC | no new rule | 0 (partition: 52 windows; top: 273 windows) | whole runs |
 | LVS | clean | clean (partition, top) | whole runs |
 | scan shift, every chain | passes | 8 of 8 chains (partition), 35 of 35 (top) | `check-scan-shift-*` |
-| off-list cells | 0 | 0 (partition, 46,650 standard cells; top, 22,002) | `audit-routed` |
-| SLVT share | 35% | 2.1% (partition), 1.6% (top) | `audit-routed` |
+| off-list cells | 0 | 0 (partition, 46,650 standard cells; top, 22,247) | `audit-routed` |
+| SLVT share | 35% | 2.2% (partition), 1.4% (top) | `audit-routed` |
 | partition outline | 22,800 um2 | 22,780 um2, 150.93 um square | partition whole run (goal) |
-| partition utilization | 54% | 53.7% routed (53.0 to 55.0% held) | `check-floorplan-routed` |
+| partition utilization | 54% | 53.7% routed | `check-floorplan-routed` |
 | channels between partitions | 12 um | 11.07 um | top floorplan, `check-floorplan-routed` |
 | partition instances | about 26,000 | 46,650 standard cells routed (open; [runs/partition_size.rst](runs/partition_size.rst)) | partition whole run |
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: 29 pass (lock and record included), goal met; `--release` SIGNOFF PASS, 29 pass | partition whole and release runs |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 29 pass, ir open (tool limit); `--release` SIGNOFF FAIL (29 pass; the open IR row fails the release bar) | top whole and release runs |
+| power | | 104.6 mW a partition; 438.7 mW the block | whole runs |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: 28 pass (lock compared, figures recorded); `--release` SIGNOFF PASS, 29 pass (record compared) | partition whole and release runs |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 pass (lock compared, figures recorded), ir open (tool limit); release run not made on this layout | top whole run |
+
+Paths through the RAMs and the RAMs' power rest on the kit's typical-only
+abstract views and are estimates. The top's IR row: the analysis puts each
+partition's power on one point of each supply strap and reads 2.07% on VDD
+and 2.21% on VSS against the top's 1.6% share; the same grid with that power
+spread over each partition reads 0.95% and 0.93% (`check-ir-spread`). It
+stands in `signoff/pending` as a limit of the tool.
 
 ## Closed and open
 
@@ -123,48 +84,52 @@ Closed: the specification and interface ([doc/spec.rst](doc/spec.rst),
 ([doc/design_review.rst](doc/design_review.rst)), the protocol models
 ([doc/protocol_model.rst](doc/protocol_model.rst), `make model`), the RTL
 (mended at 5f3a469), the bench (12 runs at each level, which pass on the
-mended RTL), the cell list and its audit, constraints by level and mode. In
-release 1.0 both levels went from synthesis to GDS with their views and the
-hand-off set ([doc/integration.rst](doc/integration.rst)), the partition was
-signed off on the 150.93 um outline that the 54% utilization target gives
-(SIGNOFF PASS, its release run too), on the top built on it every sign-off
-check passed but the IR row, and the project's checks passed on both layouts:
-flat timing, insertion and skew through the hierarchy, scan shift through
-every chain, the floorplan check, the audit, the breakdown by function, the
-reset check, the IR spread check and the hand-off set's own checks
-([runs/clean_rebuild_4.rst](runs/clean_rebuild_4.rst)). Tie cells are
+mended RTL), the cell list and its audit, constraints by level and mode. On
+the mended RTL both levels went from synthesis to GDS with their views and
+the hand-off set ([doc/integration.rst](doc/integration.rst)); the partition
+is signed off on the 150.93 um outline that the 54% utilization target
+gives (SIGNOFF PASS, its release run too); on the top built on it every
+sign-off check passes but the IR row; and the project's checks pass on both
+layouts: flat timing, insertion and skew through the hierarchy, scan shift
+through every chain, the floorplan check, the audit, the breakdown by
+function, the reset check, the IR spread check and the hand-off set's own
+checks ([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)). Tie cells are
 shared by neighbouring loads (840 to 113).
 
 Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
 
-- The top on the mended RTL: its detailed route stalled in the corridor
-  below the error-log RAM (58 violations after 5 passes, more than 2 h 20
-  min; release 1.0's whole route took 82 min). The floorplan's keep-outs
-  below and in front of the top's RAMs, judged at global route only, keep
-  the clock trunk in that corridor and bring the partition clock pins to
-  15.1 ps apart (85.8 ps of skew through the hierarchy at SS), and the
-  detailed route then converged (0 violations in 7 passes), but left the
-  pins 24.1 ps apart and 94.9 ps of hierarchy skew at SS against 100 ps. The
-  rest of the top's build, its
-  sign-off, the project checks, the hand-off set and the release run on the
-  mended RTL, are not done ([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)).
-  On this machine a `make signoff` from an empty build folder has taken
-  longer than one working session, so it is carried over through the build
-  folder. The partition's ECO stage still takes the delay cell HB1xp67 as a
-  buffer in its slew repair (setup -69.2 ps at SS on this layout); the
-  repair stage after it makes such cells BUFx3 (+34.1 ps by sign-off).
 - The top's IR drop by sign-off: 2.07% on VDD and 2.21% on VSS against the
-  top's 1.6% share, at the centres of partitions 2 and 3. The analysis puts
-  each partition's power on one point of each M6 supply strap, on the
-  partition's centre line; with the same power spread over the partition
-  the grid reads 0.96% and 0.94% ([runs/top_ir_1.rst](runs/top_ir_1.rst),
-  [runs/clean_rebuild_4.rst](runs/clean_rebuild_4.rst)). `check-ir-spread`
-  stands in, and the item stays open as a tool limit (signoff 1.6d).
-- Thin margins on the top: hold +1.8 ps at FF by sign-off, on
-  `ctl_pc6_cpl_ready` into `u_channel3`, which the top's hold stage left as
-  it was because a hold cell there would have cut its setup to 19.6 ps,
-  under the stage's 20 ps target; setup +9.9 ps at SS. Flat timing reads
-  func SS setup +6.4 ps and func FF hold +8.0 ps.
+  top's 1.6% share, at the centres of partitions 2 and 3, on the mended RTL
+  as on release 1.0. The analysis puts each partition's power on one point
+  of each M6 supply strap, on the partition's centre line; with the same
+  power spread over the partition the grid reads 0.95% and 0.93%
+  ([runs/top_ir_1.rst](runs/top_ir_1.rst),
+  [runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)). `check-ir-spread`
+  stands in, and the item stays open as a tool limit (signoff 1.6d, tried
+  again on this layout). With it open, the top's release run reads SIGNOFF
+  FAIL, and it was not made on this layout.
+- Thin margins on the top: hold +4.2 ps at FF by sign-off, on
+  `ctl_pc0_cpl_ready` into `u_channel0`, which the top's hold stage left as
+  it was because no hold cell size kept its 20 ps setup target there; setup
+  +17.2 ps at SS. Flat timing reads func SS setup +10.7 ps and func FF hold
+  +6.8 ps. The port skew of `ring_clk` at the top is 45.6 ps, within its
+  500 ps limit.
+- The build: a `make signoff` from an empty build folder takes longer than
+  one working session on this machine (the top's detailed route alone took
+  2 h 22 min on the mended RTL), so the layouts above were carried over
+  through the build folder of one clone. In that `make signoff` the
+  partition's side-branch sign-off run collided with a run of the same
+  command that a dry run (`make -n signoff`) had started, and its top
+  sign-off run was replaced by the same run with `--record`; the make's own
+  verdict therefore lists those steps and the IR spread checks, which were
+  made again after the record run. It also lists the clock check's bad
+  case, whose input (150 ps of source latency) no longer carried this
+  layout's sinks past 600 ps; with 200 ps it fails as it must
+  (runs/clean_rebuild_5.rst). No `make signoff` has run through uninterrupted
+  on the mended RTL.
+- The partition's ECO stage still takes the delay cell HB1xp67 as a buffer
+  in its slew repair (setup -69.2 ps at SS on this layout); the repair stage
+  after it makes such cells BUFx3 (+34.1 ps by sign-off).
 - Flat timing before commit be8f567 read the top's parasitics and each
   partition's side by side, which lost the far side of every net that
   crosses a partition pin; every flat figure recorded before that commit
@@ -202,8 +167,10 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
 
 ## Release 1.0
 
-Release 1.0 is commit c3708e3, whose uninterrupted `make signoff` made the
-figures above; its RTL, constraints, flow and checks are those of commit
+Release 1.0 is commit c3708e3, whose uninterrupted `make signoff` is
+recorded in [runs/clean_rebuild_4.rst](runs/clean_rebuild_4.rst) (top setup
++9.9 ps, hold +1.8 ps, skew through the hierarchy 73.1 ps at SS; partition
+setup +13.7 ps, hold +7.0 ps); its RTL, constraints, flow and checks are those of commit
 e62d9d9. Later commits change only documents and `runs/`. It rebuilds from
 its own checkout and the machine's tools alone:
 
