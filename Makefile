@@ -113,7 +113,8 @@ check-bump-sources-bad: $(TOP_DIR)/pdn/pdn.odb
 # scripts/make_signoff.sh runs the steps in three phases: the partition's
 # build; the top's build beside the partition's sign-off run and its checks
 # on finished files; the top's sign-off run and IR spread check beside the
-# checks that make builds prerequisites for. The partition's run ends before
+# checks that make builds prerequisites for. A level whose build fails stops
+# the phases that read it, which are then named as not run. The partition's run ends before
 # the top's starts, since the top's run reads its verdict. Threads: the top's
 # stages take 8 and the partition's run 4 beside them; the top's run takes 8
 # beside checks of at most 4 (make -j2 of two-thread sessions).

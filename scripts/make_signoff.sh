@@ -11,8 +11,12 @@
 # Only one make runs at a time on the stage targets, since the stage digests
 # are rewritten by whichever make reads them; the side branches therefore run
 # the sign-off command directly and make only targets without prerequisites.
-# Every step runs even when an earlier one fails, so that one pass lists every
-# miss; the script fails at the end if any did. Each make step runs with -k.
+# Within a phase every step runs even when an earlier one fails, so that one
+# pass lists every miss, and each make step runs with -k. A level that was not
+# built stops what reads it: when the partition's build fails, phases 2 and 3
+# are not run; when the top's build fails, phase 3 is not run. The steps left
+# out are named as not run, and the script fails at the end if any step
+# missed or was not run.
 #
 # Called by the Makefile, which passes MAKE, the thread counts and the step
 # lists below; the checks of phase 3 run with CHECK_MAKE_JOBS (-j2).
@@ -48,24 +52,49 @@ run_steps() {
   echo "$failed" > "$out/$name.failed"
 }
 
+# not_run NAME REASON STEP...: the phase's steps are listed as not run.
+not_run() {
+  local name=$1 reason=$2; shift 2
+  echo "=== $name not run: $reason"
+  printf ' %s(not-run)' "$@" > "$out/$name.failed"
+}
+
 # Phase 1
 run_steps phase_1 $BUILD_CHANNEL_STEPS
 
-# Phase 2: the side branch writes its own log, shown once both have ended.
-run_steps phase_2_side $CHANNEL_SIDE_STEPS > "$out/phase_2_side.log" 2>&1 &
-side=$!
-run_steps phase_2 $BUILD_TOP_STEPS
-wait $side
-echo "=== side branch of phase 2: $CHANNEL_SIDE_STEPS"
-cat "$out/phase_2_side.log"
+if [ -n "$(cat "$out/phase_1.failed")" ]; then
+  reason="the partition was not built"
+  not_run phase_2 "$reason" $BUILD_TOP_STEPS
+  not_run phase_2_side "$reason" $CHANNEL_SIDE_STEPS
+else
+  # Phase 2: the side branch writes its own log, shown once both have ended.
+  run_steps phase_2_side $CHANNEL_SIDE_STEPS > "$out/phase_2_side.log" 2>&1 &
+  side=$!
+  run_steps phase_2 $BUILD_TOP_STEPS
+  wait $side
+  echo "=== side branch of phase 2: $CHANNEL_SIDE_STEPS"
+  cat "$out/phase_2_side.log"
+fi
 
-# Phase 3
-run_steps phase_3_side $TOP_SIDE_STEPS > "$out/phase_3_side.log" 2>&1 &
-side=$!
-run_steps phase_3 $CHECK_STEPS
-wait $side
-echo "=== side branch of phase 3: $TOP_SIDE_STEPS"
-cat "$out/phase_3_side.log"
+if [ -n "$(cat "$out/phase_1.failed")" ]; then
+  reason="the partition was not built"
+elif [ -n "$(cat "$out/phase_2.failed")" ]; then
+  reason="the top was not built"
+else
+  reason=""
+fi
+if [ -n "$reason" ]; then
+  not_run phase_3 "$reason" $CHECK_STEPS
+  not_run phase_3_side "$reason" $TOP_SIDE_STEPS
+else
+  # Phase 3
+  run_steps phase_3_side $TOP_SIDE_STEPS > "$out/phase_3_side.log" 2>&1 &
+  side=$!
+  run_steps phase_3 $CHECK_STEPS
+  wait $side
+  echo "=== side branch of phase 3: $TOP_SIDE_STEPS"
+  cat "$out/phase_3_side.log"
+fi
 
 failed=""
 for phase in phase_1 phase_2 phase_2_side phase_3 phase_3_side; do

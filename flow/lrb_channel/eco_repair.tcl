@@ -106,9 +106,12 @@ repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 5
 # Two abutted cells whose output pins meet at their shared edge on M1
 # (MAJIxp5 and NAND5xp2 in u_pc1.u_rd_path, both flipped) kept a spacing
 # violation through 64 passes of the router, in the route and again in the
-# ECO's reroute. Of the cells that touch a violation's box and hold a pin of
-# its nets, the rightmost moves two sites right, and the legalizer places it
-# with the other cells held.
+# ECO's reroute. Of the standard cells that touch a violation's box, hold a
+# pin of its nets and may be placed again (status PLACED), the rightmost
+# moves two sites right, and the legalizer places it with the other cells
+# held. Macros, taps and end caps never move. A net that the violation names
+# may be gone by now, removed by the repairs above; its pins then sit on
+# nets whose pins changed, and those are routed again below.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set margin [ord::microns_to_dbu 0.1]
 set moved {}
@@ -130,6 +133,9 @@ if {[file exists $::env(DRC)]} {
       }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+          continue
+        }
         set box [$inst getBBox]
         if {[$box xMin] - $margin <= $x && [$box xMax] + $margin >= $x
             && [$box yMin] - $margin <= $y && [$box yMax] + $margin >= $y
@@ -158,11 +164,28 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# Should the legalizer or the placement check fail with the moved cells,
+# they go back to where they were and the cells are legalized again; the
+# nets of the violations are routed again in any case.
+if {[catch {
+  detailed_placement
+  check_placement -verbose
+} message]} {
+  if {[dict size $moved] == 0} {
+    error "REPAIR legalization failed: $message"
+  }
+  puts "REPAIR legalization with the moved cells failed ($message); [dict size $moved] cells put back"
+  dict for {name inst} $moved {
+    lassign [dict get $before $name] master cell_x cell_y
+    $inst setLocation $cell_x $cell_y
+  }
+  set moved {}
+  detailed_placement
+  check_placement -verbose
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose
 
 # NETS ROUTED AGAIN
 # Those on new, resized or moved cells, those whose pins changed, and those
@@ -187,13 +210,17 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-# The router writes its report only when a violation is left.
+# The router's report may be missing or empty when no violation was left.
 if {[file exists $::env(DRC)]} {
   set drc [open $::env(DRC)]
   foreach {all name} [regexp -all -inline {net:(\S+)} [read $drc]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      error "the ECO's violation names net $name, which is not in the design"
+      if {![dict exists $pins_before $name]} {
+        error "the ECO's violation names net $name, which was not in the design"
+      }
+      puts "REPAIR net in a violation of the ECO's route, removed by this stage's repairs: $name"
+      continue
     }
     puts "REPAIR net in a violation of the ECO's route: $name"
     dict set touched $name $net
