@@ -651,6 +651,28 @@ not the sign-off command's.
      - 0 (router and sign-off)
      - 22,247 (1,367 hold cells, SLVT 1.4%)
      - hierarchy skew 70.6 ps at SS (check-clock-hierarchy); flat func SS setup +10.7, FF hold +6.8 ps; IR 2.07/2.21% (open), 0.95/0.93% spread; port skew clk 7.1, ring_clk 45.6 ps
+   * - make signoff of c143585 from an empty build folder, new machine
+     - lrb_channel
+     - c143585 (make_signoff.sh of 334648f for the make signoff), empty HOME, empty build folder
+     - synthesis to views (14:49 to 16:51); ECO route and repair-stage route 0 violations on the first try, no cell moved; whole sign-off run in phase 2: SIGNOFF PASS, 29 passed, lock and record compared
+     - +34.1 (sign-off; +33.6 flow)
+     - 0
+     - +6.5 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 46,650 (1,995 hold cells, SLVT 2.2%)
+     - every stage figure equal to the layout of clean_rebuild_5.rst; repair stage of 334648f writes a byte-identical database
+   * - top of the same make signoff
+     - lrb_top
+     - same clone and make signoff
+     - synthesis, placement, tree, global route and its repairs (16:54 to 17:22); detailed route 17:23 to 18:26, 0 violations after 7 passes; ECO stage from 18:27
+     - +33.1 (flow, detailed route; +14.4 at global route)
+     - 0
+     - -12.8 (flow, FF, detailed route, before the hold stages)
+     - 0
+     - n/a
+     - 21,986 (1,107 hold cells, SLVT 1.8%)
+     - same figures as the earlier top at global and detailed route; partition clock pins 15.1 ps apart at SS at global route
    * - top trial to global route on the partition views of 3fd98a0
      - lrb_top
      - 5110cda flow, first clone, views given on make's command line
@@ -695,4 +717,5 @@ Records:
 * `Make signoff on the 150.93 um partition, and flat timing on joined parasitics <clean_rebuild_3.rst>`_
 * `One uninterrupted make signoff of commit c3708e3 <clean_rebuild_4.rst>`_
 * `Make signoff of the mended RTL <clean_rebuild_5.rst>`_
+* `Make signoff of commit c143585 from an empty build folder <clean_rebuild_6.rst>`_
 * Worst paths at placement: ``lrb_channel_place_paths.txt``, ``lrb_top_place_paths.txt``; routed worst paths of the final layouts: ``lrb_channel_route_paths.txt``, ``lrb_top_route_paths.txt``

@@ -1,0 +1,138 @@
+Make signoff of commit c143585 from an empty build folder
+=========================================================
+
+On two other machines, ``make signoff`` of commit c143585 from a clean
+checkout stopped in the partition's repair stage (the stage after the ECO),
+right after that stage had moved ``u_pc0.u_rd_path/_16311_`` (NAND2xp5, R)
+and ``clkbuf_0_u_pc0.u_rd_path\/u_completion.g_entry\[1\].u_gate.gated_clk``
+(BUFx16f, SL) two sites off violations that the ECO's route had left. No
+partition final database was written, and every later step failed for want
+of it. This record is of the same build on this machine, and of probes of
+the repair stage.
+
+The machine was new: its build folder and caches were empty. A clone of
+c143585 was made under /var/cache with an empty HOME, and built with the
+pinned thread counts of ``make signoff`` (8 for the routing stages, 4 for
+placement, 2 for synthesis).
+
+Partition build
+---------------
+
+``make -k final-lrb_channel`` then ``make -k views-lrb_channel``, the steps
+of phase 1 of ``make signoff``:
+
+.. code-block:: text
+
+   14:49  start; synthesis done 14:59, floorplan 15:00, placement 15:04,
+          clock tree 15:06, global route and its repairs 15:12
+   15:12  detailed route to 15:58: 21908, 4808, 3833, 203, 5, 0 violations
+   15:59  ECO stage to 16:20: 24 nets routed again on the first try,
+          443, 120, 118, 4, 4, 0 violations; the router's report is empty
+   16:24  repair stage to 16:46: 108 nets routed again on the first try,
+          412, 95, 91, 12, 12, 0 violations; no cell moved
+   16:47  finish; views to 16:51 (RC 0 for both make steps)
+
+Every stage figure equals that of the layout recorded in
+``clean_rebuild_5.rst``:
+
+.. code-block:: text
+
+   STAGE repair corner slow setup_wns 12.3 setup_tns 0.0 hold_wns 29.1
+   STAGE repair cells 46639 slvt 2.2% hold_cells 2052 clock_cells 944
+   STAGE route corner slow setup_wns 23.1 setup_tns 0.0 hold_wns 31.1
+   STAGE route corner fast setup_wns 217.5 setup_tns 0.0 hold_wns 3.1
+   STAGE eco corner slow setup_wns -69.2 setup_tns -155.8 hold_wns 30.8
+   STAGE eco cells 46646 slvt 2.2% hold_cells 2056 clock_cells 944
+   STAGE final corner slow setup_wns 33.6 setup_tns 0.0 hold_wns 30.6
+   STAGE final corner fast setup_wns 217.0 setup_tns 0.0 hold_wns 6.2
+   STAGE final cells 46650 slvt 2.2% hold_cells 1995 clock_cells 944
+
+So on this machine the ECO's route left no violation in the partition, and
+the failure seen on the other two machines did not occur. Their layouts
+must differ from this machine's by the ECO stage at the latest; where and
+why is not known, since only the excerpt of their output quoted above was
+read.
+
+Partition sign-off
+------------------
+
+``make signoff`` was then started in the same clone (16:54), with the
+script of the commit after c143585 that stops later phases when a level
+fails to build (identical behaviour when nothing fails). Phase 1 found
+every partition stage up to date. Its side branch of phase 2:
+
+.. code-block:: text
+
+   signoff:lrb_channel (16:54 to 17:25, 4 cores)
+     SIGNOFF PASS lrb_channel: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults  (lock and record compared)
+     setup +34.1 ps SS, hold +6.5 ps FF, IR 0.378%, power 104.6 mW,
+     wire 447,142 um, DRC 0, LVS clean, coverage 100/100%, mutants 96.7/100%
+   check-reset-x, check-reset-x-bad: pass, and the bad case fails as it must
+   check-scan-shift-lrb_channel: SCAN SHIFT PASS, 8 of 8 chains
+
+The record check compared every figure of ``runs/signoff.csv`` for the
+partition and passed (18 of 18).
+
+Probes of the repair stage
+--------------------------
+
+The repair stage's log tail, which make prints when a stage fails (30
+lines), held the two moves. Within 30 lines after the moves the old script
+runs only the legalizer, the placement check and the loop that reads the
+nets of the router's report, so the stop lay in one of these. Probes ran the
+stage on this machine's ECO database (4 threads) with a made-up router
+report of two violations that name ``u_pc0.u_rd_path/_12910_`` (the
+NAND2xp5's output), the clock root buffer's nets and
+``u_pc0.u_rd_path/net7517``, and with one line added to the script after the
+slew repair that takes out the buffer ``u_pc0.u_rd_path/wire7526``, whose
+output net is ``net7517`` (as setup repair's unbuffering may do):
+
+.. code-block:: text
+
+   script of c143585, buffer taken out:
+     REPAIR moved u_pc0.u_rd_path/_16311_ (NAND2xp5_ASAP7_75t_R) two sites right ...
+     REPAIR moved clkbuf_0_u_pc0.u_rd_path\/u_completion.g_entry\[1\]... (BUFx16f_ASAP7_75t_SL) ...
+     (legalizer output)
+     Error: eco_repair.tcl, 207 the ECO's violation names net
+       u_pc0.u_rd_path/net7517, which is not in the design
+   script of c143585, buffer taken out and the first legalization made to fail:
+     (the two moves)
+     Error: eco_repair.tcl, 173 PROBE forced legalization failure
+   script of 334648f, both:
+     (the two moves)
+     REPAIR legalization with the moved cells failed (PROBE forced
+       legalization failure); 2 cells put back
+     REPAIR net in a violation of the ECO's route, removed by this stage's
+       repairs: u_pc0.u_rd_path/net7517
+     REPAIR nets rerouted: 109
+     (detailed route started; the probe was stopped there)
+
+The first shows the same shape of log tail as the failing runs. The probe
+lines are not part of the flow. A third run of the same made-up report
+without the removed buffer (6 threads) moved the same two cells and routed
+to 0 violations on its first try (setup +33.7 ps at SS, hold +6.2 ps at FF
+by the flow).
+
+With the repair stage of commit 334648f, the stage run on this machine's
+ECO database (8 threads, 17:35 to 18:01) wrote a database byte-identical to
+the one of c143585 (sha256 719075c8...); its SPEF differs only as written
+again. The finish stage's digest reads the database, not the SPEF, so no
+later stage is built again for this change.
+
+Top build
+---------
+
+Phase 2 of the same ``make signoff`` built the top against these views:
+synthesis 16:54, placement 17:08, clock tree 17:16, global route and its
+repairs 17:22, with the figures of the earlier layout (setup +14.4 ps at SS
+after repair, 21,986 cells, 1,107 hold cells, partition clock pins 15.1 ps
+apart at SS). Its detailed route ran from 17:23 to 18:26 and reached 0
+violations after 7 passes, with the earlier layout's figures again:
+
+.. code-block:: text
+
+   STAGE route corner slow setup_wns 33.1 setup_tns 0.0 hold_wns 38.4
+   STAGE route corner fast setup_wns 236.2 setup_tns 0.0 hold_wns -12.8 hold_tns -1362.1
+
+The top's ECO stage started at 18:27.

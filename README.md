@@ -26,7 +26,13 @@ layouts that `make signoff` of commit ef785ea builds, made in one clone with
 an empty HOME whose build folder carried the stages over several working
 sessions; when that `make signoff` ran, every stage's inputs matched the
 digests of the stage's result
-([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)). The partition was
+([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)). On a new machine, a
+`make signoff` of commit c143585 from an empty build folder built the
+partition with the same figures at every stage and signed it off (SIGNOFF
+PASS, every figure of `runs/signoff.csv` compared equal); its top went
+through detailed route with the same figures as the layout below, and its
+ECO stage was still running when this was written
+([runs/clean_rebuild_6.rst](runs/clean_rebuild_6.rst)). The partition was
 built again from its floorplan on a power grid that keeps cells out of every
 row stretch that no via stack reaches. The top's floorplan keeps placement
 out of the corridor below each of its RAMs and out of a 4 um strip in front
@@ -117,7 +123,18 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
 - The build: a `make signoff` from an empty build folder takes longer than
   one working session on this machine (the top's detailed route alone took
   2 h 22 min on the mended RTL), so the layouts above were carried over
-  through the build folder of one clone. In that `make signoff` the
+  through the build folder of one clone. The partition, built again from an
+  empty folder, came out with the same figures at every stage
+  ([runs/clean_rebuild_6.rst](runs/clean_rebuild_6.rst)); the top's build
+  from an empty folder has not finished. On two other machines the same
+  build of commit c143585 came out differently by the partition's ECO
+  stage: its route left violations there, where it leaves none here, and
+  the repair stage after it stopped. That stage now passes over a net that
+  its own repairs removed and puts back cells whose move off a violation
+  the legalizer cannot place; probes on this machine show both
+  (runs/clean_rebuild_6.rst), but the layouts of those machines were not
+  seen, and whether their builds now go through is not known. The figures
+  in this README are this machine's. In that `make signoff` the
   partition's side-branch sign-off run collided with a run of the same
   command that a dry run (`make -n signoff`) had started, and its top
   sign-off run was replaced by the same run with `--record`; the make's own
@@ -221,7 +238,9 @@ Python 3; `make model` also needs Debian's `rumur`.
                         mended RTL, outside CI. It runs in three phases
                         (scripts/make_signoff.sh): the partition's build; the
                         top's build beside the partition's sign-off run; the
-                        top's sign-off run beside the checks. Logs of the side
+                        top's sign-off run beside the checks. A level that
+                        fails to build stops the phases that read it, whose
+                        steps the verdict names as not run. Logs of the side
                         branches: build/signoff/phase_*_side.log
     make handoff        the hand-off set in build/handoff
 
