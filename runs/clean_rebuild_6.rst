@@ -135,4 +135,20 @@ violations after 7 passes, with the earlier layout's figures again:
    STAGE route corner slow setup_wns 33.1 setup_tns 0.0 hold_wns 38.4
    STAGE route corner fast setup_wns 236.2 setup_tns 0.0 hold_wns -12.8 hold_tns -1362.1
 
-The top's ECO stage started at 18:27.
+The top's ECO stage (18:27 to 19:13) balanced the clock as before and
+routed on its first try, again with the earlier layout's figures:
+
+.. code-block:: text
+
+   ECO route: routed on try 1
+   STAGE eco corner slow setup_wns 10.3 setup_tns 0.0 hold_wns 40.6
+   STAGE eco corner fast setup_wns 250.0 setup_tns 0.0 hold_wns 3.2
+   STAGE eco clock slow clk partition sinks 4 insertion 198.4 to 209.8 skew 11.4
+   STAGE eco clock slow clk hierarchy insertion 375.9 to 458.0 skew 82.2
+   STAGE eco cells 22245 slvt 1.4% hold_cells 1366 clock_cells 318
+
+The slew stage (19:12) found the 2,191 clock pins at 45.7 ps at worst at
+TT and had nothing to move, as before. The hold stage started at 19:12. The
+hold stage's result, finish, views, the top's sign-off run and the checks
+of phase 3 were not there when this was recorded; the session's end
+stops the make, and a later make takes it up from the last stage written.

@@ -665,7 +665,7 @@ not the sign-off command's.
    * - top of the same make signoff
      - lrb_top
      - same clone and make signoff
-     - synthesis, placement, tree, global route and its repairs (16:54 to 17:22); detailed route 17:23 to 18:26, 0 violations after 7 passes; ECO stage from 18:27
+     - synthesis, placement, tree, global route and its repairs (16:54 to 17:22); detailed route 17:23 to 18:26, 0 violations after 7 passes; ECO stage 18:27 to 19:13 (partition clock pins 11.4 ps apart, routed on the first try, setup +10.3, hold +3.2 by the flow); slew stage nothing to move (clock pins 45.7 ps at TT); hold stage from 19:12; finish, views and sign-off not run when recorded
      - +33.1 (flow, detailed route; +14.4 at global route)
      - 0
      - -12.8 (flow, FF, detailed route, before the hold stages)

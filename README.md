@@ -30,8 +30,9 @@ digests of the stage's result
 `make signoff` of commit c143585 from an empty build folder built the
 partition with the same figures at every stage and signed it off (SIGNOFF
 PASS, every figure of `runs/signoff.csv` compared equal); its top went
-through detailed route with the same figures as the layout below, and its
-ECO stage was still running when this was written
+through detailed route and its ECO stage with the same figures as the
+layout below, and its slew stage had nothing to move; its hold stage,
+finish, views and sign-off run had not ended when this was written
 ([runs/clean_rebuild_6.rst](runs/clean_rebuild_6.rst)). The partition was
 built again from its floorplan on a power grid that keeps cells out of every
 row stretch that no via stack reaches. The top's floorplan keeps placement
