@@ -148,7 +148,32 @@ routed on its first try, again with the earlier layout's figures:
    STAGE eco cells 22245 slvt 1.4% hold_cells 1366 clock_cells 318
 
 The slew stage (19:12) found the 2,191 clock pins at 45.7 ps at worst at
-TT and had nothing to move, as before. The hold stage started at 19:12. The
-hold stage's result, finish, views, the top's sign-off run and the checks
-of phase 3 were not there when this was recorded; the session's end
-stops the make, and a later make takes it up from the last stage written.
+TT and had nothing to move, as before. The hold stage (19:12 to 19:48) added
+1 cell and left ``u_channel0/ctl_pc0_cpl_ready`` at 3.9 ps by the flow, as
+before (no hold cell size keeps 20 ps of setup there):
+
+.. code-block:: text
+
+   STAGE eco_slew_hold corner slow setup_wns 13.9 setup_tns 0.0 hold_wns 40.7
+   STAGE eco_slew_hold corner fast setup_wns 250.4 setup_tns 0.0 hold_wns 6.2
+   STAGE eco_slew_hold cells 22247 slvt 1.4% hold_cells 1367 clock_cells 318
+
+Finish and views ended at 19:54, and phase 3 started. What it had read by
+20:21, when this was recorded:
+
+.. code-block:: text
+
+   check-bump-sources PASS; its bad case fails as it must
+   audit-routed: CELL AUDIT PASS
+   check-floorplan-routed: FLOORPLAN CHECK PASS at both levels
+   breakdown-lrb_channel: BREAKDOWN PASS; its bad case fails as it must
+   check-scan-shift-lrb_top: SCAN SHIFT PASS, 35 of 35 chains; the bad case fails as it must
+   check-flat-timing: FLAT TIMING PASS (four runs); check-flat-timing-bad running
+   signoff:lrb_top (side branch): lock, design, size, structure, equiv, bench,
+     placement, crossings, grid, rtl, coverage, gatesim, power, parasitics,
+     slack, electrical, corners and lvs passed; the rest running
+
+The rest of phase 3 (the top's sign-off verdict, the IR spread check, the
+clock-hierarchy check, the hand-off set and their bad cases) and the make's
+own verdict were not seen: the session's end stops the make, and a later
+make takes it up from the last stage written.

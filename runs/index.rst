@@ -665,14 +665,14 @@ not the sign-off command's.
    * - top of the same make signoff
      - lrb_top
      - same clone and make signoff
-     - synthesis, placement, tree, global route and its repairs (16:54 to 17:22); detailed route 17:23 to 18:26, 0 violations after 7 passes; ECO stage 18:27 to 19:13 (partition clock pins 11.4 ps apart, routed on the first try, setup +10.3, hold +3.2 by the flow); slew stage nothing to move (clock pins 45.7 ps at TT); hold stage from 19:12; finish, views and sign-off not run when recorded
-     - +33.1 (flow, detailed route; +14.4 at global route)
+     - synthesis, placement, tree, global route and its repairs (16:54 to 17:22); detailed route 17:23 to 18:26, 0 violations after 7 passes; ECO stage 18:27 to 19:13 (partition clock pins 11.4 ps apart, routed on the first try, setup +10.3, hold +3.2 by the flow); slew stage nothing to move (clock pins 45.7 ps at TT); hold stage 1 cell; finish and views; phase 3 checks read so far pass, top sign-off run not ended when recorded
+     - +13.9 (flow, hold stage; +33.1 detailed route)
      - 0
-     - -12.8 (flow, FF, detailed route, before the hold stages)
+     - +6.2 (flow, FF, hold stage; -12.8 after detailed route)
      - 0
      - n/a
-     - 21,986 (1,107 hold cells, SLVT 1.8%)
-     - same figures as the earlier top at global and detailed route; partition clock pins 15.1 ps apart at SS at global route
+     - 22,247 (1,367 hold cells, SLVT 1.4%)
+     - same figures as the earlier top at every stage; partition clock pins 15.1 ps apart at SS at global route
    * - top trial to global route on the partition views of 3fd98a0
      - lrb_top
      - 5110cda flow, first clone, views given on make's command line

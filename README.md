@@ -31,8 +31,9 @@ digests of the stage's result
 partition with the same figures at every stage and signed it off (SIGNOFF
 PASS, every figure of `runs/signoff.csv` compared equal); its top went
 through detailed route and its ECO stage with the same figures as the
-layout below, and its slew stage had nothing to move; its hold stage,
-finish, views and sign-off run had not ended when this was written
+layout below at every stage through finish and views; the project's checks
+read so far passed, and its sign-off run and the make's verdict had not
+ended when this was written
 ([runs/clean_rebuild_6.rst](runs/clean_rebuild_6.rst)). The partition was
 built again from its floorplan on a power grid that keeps cells out of every
 row stretch that no via stack reaches. The top's floorplan keeps placement
@@ -126,8 +127,8 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
   2 h 22 min on the mended RTL), so the layouts above were carried over
   through the build folder of one clone. The partition, built again from an
   empty folder, came out with the same figures at every stage
-  ([runs/clean_rebuild_6.rst](runs/clean_rebuild_6.rst)); the top's build
-  from an empty folder has not finished. On two other machines the same
+  ([runs/clean_rebuild_6.rst](runs/clean_rebuild_6.rst)); so did the top
+  through finish and views, but that make's verdict was not seen. On two other machines the same
   build of commit c143585 came out differently by the partition's ECO
   stage: its route left violations there, where it leaves none here, and
   the repair stage after it stopped. That stage now passes over a net that
