@@ -66,8 +66,25 @@ early: $(CHANNEL_DIR)/place/place.odb $(TOP_SYNTH)
 	signoff run signoff/lrb_top.toml --early $(TOP_SYNTH) --out build/signoff/lrb_top.early
 
 ci: bench check-reset-x check-reset-x-bad check-cell-audit synth-audit place-lrb_channel early \
-    check-floorplan-lrb_channel check-floorplan-bad check-floorplan-large
+    check-floorplan-lrb_channel check-floorplan-bad check-floorplan-large \
+    check-make-signoff check-make-signoff-bad
 	@echo "CI checks done"
+
+# MAKE SIGNOFF SCRIPT
+# scripts/make_signoff.sh with stand-in steps and a stand-in sign-off command
+# (tests/make_signoff): verdict line and exit status for a pass, an open
+# verdict, a missing report, failed runs and failed builds. The bad case is a
+# copy that takes SIGNOFF OPEN for a pass, which the test must fail.
+.PHONY: check-make-signoff check-make-signoff-bad
+check-make-signoff:
+	bash tests/make_signoff/run.sh
+
+check-make-signoff-bad:
+	mkdir -p $(LRB_BUILD)/make_signoff
+	sed 's/^\( *\)3) opened=.*/\13) ;;/' scripts/make_signoff.sh > $(LRB_BUILD)/make_signoff/open_as_pass.sh
+	! grep -q 'opened="$$opened $$step(open)"' $(LRB_BUILD)/make_signoff/open_as_pass.sh
+	! bash tests/make_signoff/run.sh $(LRB_BUILD)/make_signoff/open_as_pass.sh > $(LRB_BUILD)/make_signoff/open_as_pass.log 2>&1
+	grep "^FAIL" $(LRB_BUILD)/make_signoff/open_as_pass.log | cut -c1-160
 
 # ROUTED NETLIST AUDIT AND FLOORPLAN TARGETS
 # Cell list and SLVT share of each level's final netlist, and utilization,
@@ -114,7 +131,9 @@ check-bump-sources-bad: $(TOP_DIR)/pdn/pdn.odb
 # build; the top's build beside the partition's sign-off run and its checks
 # on finished files; the top's sign-off run and IR spread check beside the
 # checks that make builds prerequisites for. A level whose build fails stops
-# the phases that read it, which are then named as not run. The partition's run ends before
+# the phases that read it, which are then named as not run. A sign-off run
+# read as SIGNOFF OPEN is listed with its open items, and the last line is
+# then MAKE SIGNOFF OPEN (exit 0, as the command's own). The partition's run ends before
 # the top's starts, since the top's run reads its verdict. Threads: the top's
 # stages take 8 and the partition's run 4 beside them; the top's run takes 8
 # beside checks of at most 4 (make -j2 of two-thread sessions).
@@ -140,7 +159,7 @@ signoff-lrb_top: final-lrb_top views-lrb_top
 	signoff run signoff/lrb_top.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/lrb_top
 
 signoff:
-	env MAKE="$(MAKE)" CHECK_MAKE_JOBS=-j2 \
+	env MAKE="$(MAKE)" PYTHON="$(PYTHON)" CHECK_MAKE_JOBS=-j2 \
 	  SIGNOFF_CHANNEL_JOBS=$(SIGNOFF_CHANNEL_JOBS) SIGNOFF_TOP_JOBS=$(SIGNOFF_TOP_JOBS) \
 	  BUILD_CHANNEL_STEPS="$(SIGNOFF_BUILD_CHANNEL)" BUILD_TOP_STEPS="$(SIGNOFF_BUILD_TOP)" \
 	  CHANNEL_SIDE_STEPS="$(SIGNOFF_CHANNEL_SIDE)" TOP_SIDE_STEPS="$(SIGNOFF_TOP_SIDE)" \

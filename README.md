@@ -242,8 +242,13 @@ Python 3; `make model` also needs Debian's `rumur`.
                         top's build beside the partition's sign-off run; the
                         top's sign-off run beside the checks. A level that
                         fails to build stops the phases that read it, whose
-                        steps the verdict names as not run. Logs of the side
-                        branches: build/signoff/phase_*_side.log
+                        steps the verdict names as not run. The last line is
+                        MAKE SIGNOFF PASS (both levels SIGNOFF PASS and every
+                        check passed), MAKE SIGNOFF OPEN (exit 0, like the
+                        sign-off command: what missed is on the pending list,
+                        and each open item is listed above with its figure;
+                        not signed off) or MAKE SIGNOFF FAIL with each miss.
+                        Logs of the side branches: build/signoff/phase_*_side.log
     make handoff        the hand-off set in build/handoff
 
 The project's own checks, each with a target that shows it failing on a bad
