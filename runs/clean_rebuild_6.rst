@@ -173,7 +173,55 @@ Finish and views ended at 19:54, and phase 3 started. What it had read by
      placement, crossings, grid, rtl, coverage, gatesim, power, parasitics,
      slack, electrical, corners and lvs passed; the rest running
 
-The rest of phase 3 (the top's sign-off verdict, the IR spread check, the
-clock-hierarchy check, the hand-off set and their bad cases) and the make's
-own verdict were not seen: the session's end stops the make, and a later
-make takes it up from the last stage written.
+That make was stopped by the end of the working session after the top's
+sign-off run had ended (20:39, SIGNOFF OPEN, the same figures as below) and
+while the IR spread checks ran; its own verdict was not printed.
+
+The whole make signoff, taken up
+--------------------------------
+
+In the same clone and build folder, with an empty HOME, ``make signoff`` was
+started again at 21:37 with commit 334648f's scripts. Phase 1 ran the
+partition's repair stage once more (its script had changed; 21:37 to 22:04,
+no cell moved) and wrote a database byte-identical to the earlier one
+(sha256 719075c8...), so no later stage was built again. That make was then
+stopped by its own process id, since commit 9469772 changed how ``make
+signoff`` reads a sign-off run's verdict, and ``make signoff`` of 9469772
+was started at 22:05. It found every stage of both levels up to date and ran
+phases 2 and 3 through to their end at 23:42, uninterrupted:
+
+.. code-block:: text
+
+   === final-lrb_channel (22:05:23), views-lrb_channel, final-lrb_top,
+       views-lrb_top: up to date
+   signoff:lrb_channel (22:05 to 22:35, 4 cores)
+     SIGNOFF PASS lrb_channel: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults (lock 2 of 2, record 18 of 18)
+     setup +34.1 ps, hold +6.5 ps, IR 0.378%, 104.6 mW, 46,650 cells,
+     wire 447,142 um
+   check-reset-x, check-reset-x-bad, check-scan-shift-lrb_channel (8 of 8): pass
+   signoff:lrb_top (22:37 to 23:28, 8 cores)
+     SIGNOFF OPEN lrb_top (not signed off): 29 passed; open: ir; not
+     applicable: frozen, antenna, rebuilt, faults
+     setup +17.2 ps SS, hold +4.2 ps FF, clock skew 63.8 ps, 438.7 mW,
+     22,247 cells, wire 443,031 um; slack 36 of 36, clocks 16 of 16,
+     levels 1 of 1
+     OPEN ir drop/VDD: 2.0699 % (at most 1.6), 14.5 mV at u_channel2
+     OPEN ir drop/VSS: 2.2104 % (at most 1.6), 15.5 mV at u_channel3
+   check-ir-spread: IR SPREAD PASS, VDD 0.95%, VSS 0.93% against 1.60%;
+     its bad case fails as it must (168.54%)
+   check-bump-sources and bad case, audit-routed, check-floorplan-routed,
+   breakdown-lrb_channel and bad case, check-scan-shift-lrb_top (35 of 35)
+   and bad case, check-flat-timing (four runs) and bad case,
+   check-clock-hierarchy and bad case, handoff (pin order of both levels),
+   check-handoff-bad, check-port-latency-bad: pass, each bad case failing
+   as it must
+   MAKE SIGNOFF OPEN: signoff:lrb_top(open)
+
+The top's IR drop is the only miss, and it stands on the pending list as a
+limit of the tool (signoff 1.6d, tried again in this run). So every stage
+of both levels was built from an empty build folder on this machine, and
+the last ``make signoff`` over that folder ran both sign-off runs and every
+check of the project to their end: the partition is signed off, the top is
+not (SIGNOFF OPEN on its IR row). The figures equal those of the layout in
+``clean_rebuild_5.rst``.

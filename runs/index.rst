@@ -673,6 +673,17 @@ not the sign-off command's.
      - n/a
      - 22,247 (1,367 hold cells, SLVT 1.4%)
      - same figures as the earlier top at every stage; partition clock pins 15.1 ps apart at SS at global route
+   * - the same make signoff taken up: phases 2 and 3 uninterrupted
+     - both
+     - 9469772 (verdict read from each run's report), same clone and build folder, empty HOME
+     - every stage up to date (the partition's repair stage ran once more under 334648f's script, byte-identical database); partition run SIGNOFF PASS, 29 passed, record 18 of 18; top run SIGNOFF OPEN, 29 passed, open: ir (tool limit); every project check and bad case as it must be; MAKE SIGNOFF OPEN: signoff:lrb_top(open) (22:05 to 23:42)
+     - +34.1 / +17.2 (sign-off, SS)
+     - 0
+     - +6.5 / +4.2 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 46,650 / 22,247
+     - top IR 2.07/2.21% (open), 0.95/0.93% spread; partition IR 0.378%; top clock skew 63.8 ps
    * - top trial to global route on the partition views of 3fd98a0
      - lrb_top
      - 5110cda flow, first clone, views given on make's command line

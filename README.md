@@ -27,13 +27,12 @@ an empty HOME whose build folder carried the stages over several working
 sessions; when that `make signoff` ran, every stage's inputs matched the
 digests of the stage's result
 ([runs/clean_rebuild_5.rst](runs/clean_rebuild_5.rst)). On a new machine, a
-`make signoff` of commit c143585 from an empty build folder built the
-partition with the same figures at every stage and signed it off (SIGNOFF
-PASS, every figure of `runs/signoff.csv` compared equal); its top went
-through detailed route and its ECO stage with the same figures as the
-layout below at every stage through finish and views; the project's checks
-read so far passed, and its sign-off run and the make's verdict had not
-ended when this was written
+build of commit c143585 from an empty build folder came out with the same
+figures at every stage of both levels, and the last `make signoff` over
+that folder (commit 9469772; every stage up to date) ran both sign-off runs
+and every project check to its end: MAKE SIGNOFF OPEN, with the partition
+at SIGNOFF PASS (29 passed, every figure of `runs/signoff.csv` compared
+equal) and the top at SIGNOFF OPEN (29 passed, open: ir)
 ([runs/clean_rebuild_6.rst](runs/clean_rebuild_6.rst)). The partition was
 built again from its floorplan on a power grid that keeps cells out of every
 row stretch that no via stack reaches. The top's floorplan keeps placement
@@ -127,8 +126,13 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
   2 h 22 min on the mended RTL), so the layouts above were carried over
   through the build folder of one clone. The partition, built again from an
   empty folder, came out with the same figures at every stage
-  ([runs/clean_rebuild_6.rst](runs/clean_rebuild_6.rst)); so did the top
-  through finish and views, but that make's verdict was not seen. On two other machines the same
+  ([runs/clean_rebuild_6.rst](runs/clean_rebuild_6.rst)); so did the top,
+  and the last `make signoff` over that folder, with every stage up to
+  date, ran phases 2 and 3 uninterrupted to MAKE SIGNOFF OPEN (only the
+  top's IR row). Each stage was built from empty, but over three makes: the
+  end of a working session stopped the first after the top's sign-off run,
+  and the second was stopped after its first phase to take up a changed
+  script. On two other machines the same
   build of commit c143585 came out differently by the partition's ECO
   stage: its route left violations there, where it leaves none here, and
   the repair stage after it stopped. That stage now passes over a net that
@@ -144,8 +148,9 @@ Open, with the records in `runs/`; sign-off's misses stand in `signoff/pending`:
   made again after the record run. It also lists the clock check's bad
   case, whose input (150 ps of source latency) no longer carried this
   layout's sinks past 600 ps; with 200 ps it fails as it must
-  (runs/clean_rebuild_5.rst). No `make signoff` has run through uninterrupted
-  on the mended RTL.
+  (runs/clean_rebuild_5.rst). No single `make signoff` has built every
+  stage from an empty folder and run to its verdict without a stop on the
+  mended RTL.
 - The partition's ECO stage still takes the delay cell HB1xp67 as a buffer
   in its slew repair (setup -69.2 ps at SS on this layout); the repair stage
   after it makes such cells BUFx3 (+34.1 ps by sign-off).
