@@ -120,6 +120,27 @@ the one of c143585 (sha256 719075c8...); its SPEF differs only as written
 again. The finish stage's digest reads the database, not the SPEF, so no
 later stage is built again for this change.
 
+The partition's ECO stage was also run again from this build's routed
+database (the ECO stage's input) at 6 and at 4 threads in place of the
+pinned 8, to see whether the thread count alone can leave the violations
+that the other machines' ECO route left (00:03 to 01:32 of the next day):
+
+.. code-block:: text
+
+   ECO stage, 6 threads: routed on try 1, 443, 120, 118, 4, 4, 0 violations
+   ECO stage, 4 threads: routed on try 1, 443, 120, 118, 4, 4, 0 violations
+   eco.odb at 4, 6 and 8 threads: byte-identical (sha256 76282198...)
+   repair stage after each (same thread count): 108 nets routed again on
+     the first try, 0 violations, setup +33.6 / hold +6.2 ps by the flow,
+     46,650 cells; eco_repair.odb at 4, 6 and 8 threads byte-identical
+     (sha256 719075c8...)
+
+So the thread count does not explain the other machines' layouts either.
+Since this machine's stages repeat the earlier machine's figures exactly,
+their difference may lie in something that this machine shares with the
+earlier one and theirs do not (the processor or a tool build, for
+example); that was not seen.
+
 Top build
 ---------
 
